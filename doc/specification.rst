@@ -1,0 +1,543 @@
+..  ===========================================================================
+..  specification.rst : Maritime-CMB block specification
+..  ===========================================================================
+
+=================================
+Maritime-CMB signal combiner
+=================================
+
+1  Description
+==============
+
+Maritime-CMB is the signal combiner of a GNSS record-and-playback simulator.
+One instance serves each RF band. The block delays a recorded 8-bit I/Q
+stream by 2,048 samples, tracks up to four recorded satellites on the live
+stream, regenerates their prompt replicas in step with the delayed stream,
+subtracts them, adds synthetic channels and drives 12-bit I/Q to the DAC
+interface at 29.375 Msps.
+
+The block is hardened flat as one level, ``maritime_cmb``, on IHP SG13G2 with
+eight kit SRAMs. The sizing parameter ``SYNTH_ENGINES`` sets the number of
+synthetic channel engines, each with four channels. The specified
+configuration has three engines (12 synthetic channels); 2 to 4 are
+supported. Ports, registers and the ring protocol are given in the interface
+specification (doc/interface.rst).
+
+In this document a *slot* is one sample period of four ``clk_main`` cycles,
+*NCH* is the number of channel slots, ``4 * SYNTH_ENGINES + 4``, and *TS* is
+the first tracked-satellite channel slot, ``4 * SYNTH_ENGINES``.
+
+2  Clocking
+===========
+
+2.1  Clocks
+-----------
+
+The block has two clock pins. The divided clocks are made by divider flops on
+``clk_main`` and pass through the shift-mode clock muxes.
+
+The clocks are listed in the table below.
+
+=========  ===================  ===========  ===============  ================================
+Clock      Source               Period (ns)  Setup uncert.    Contents
+=========  ===================  ===========  ===============  ================================
+clk_main   pin ``clk_main``     8.510        0.256            ingest, engines, tracking,
+                                                              correlators, regeneration,
+                                                              ring back end, DAC port
+clk_half   divider, divide by 2 17.020       0.511            loop estimator
+clk_qtr    divider, divide by 4 34.040       1.022            combiner
+clk_ring   pin ``clk_ring``     50.0         1.5              ring front end
+=========  ===================  ===========  ===============  ================================
+
+Hold uncertainty is 0.05 ns on every clock. ``clk_half`` and ``clk_qtr`` are
+generated clocks of ``clk_main`` with aligned rising edges. The three are
+timed together on every path. ``clk_ring`` is asynchronous to the others.
+
+2.2  Slot sequencer
+-------------------
+
+Each ``clk_main`` cycle of a slot carries a slot phase, 0 to 3. Phase 0 is the
+cycle that begins with a rising edge of ``clk_qtr``. ``clk_half`` rises at the
+start of phases 0 and 2. ``clk_qtr`` is high in phases 0 and 1, and
+``clk_half`` in phases 0 and 2.
+
+Every slot has a slot number within its epoch, counted from 0 by a 15-bit
+counter that wraps at 32,768. A *block start* is a slot whose number is a
+multiple of 1,024. Slot 0 of every epoch is therefore a block start, and the
+last block of a nominal epoch of 29,375 slots is 703 slots long.
+
+When ``rst_main_n`` is released the sequencer begins slot 0 of an epoch in
+phase 0. This reset epoch is not an epoch mark: the correlators do not dump
+and the loop estimator does not run at its start.
+
+2.3  Epoch marks and re-phasing
+-------------------------------
+
+``sample_sync`` is captured by a port register at every rising edge of
+``clk_main``. A cycle in which the captured value is 1 is a *sync cycle*.
+The first slot that begins after a sync cycle is slot 0 of a new epoch, and
+that epoch start is an *epoch mark*.
+
+A sync cycle in phase 3 is aligned with the slot grid: the next cycle is
+phase 0 of the new epoch's slot 0. A sync cycle in phase *p* of 0, 1 or 2
+re-phases the sequencer. The slot in progress runs to phase 3, then *p* + 1
+idle cycles follow, and the new epoch's slot 0 begins in the fifth cycle after
+the sync cycle. No slot loses a phase and no divided period is shortened.
+
+In an idle cycle no unit starts work, both divider outputs hold their low
+level, and every ``clk_main`` sample pipeline holds its state, including the
+phases that it carries and its SRAM output captures. Host accesses go on. A
+sync cycle that falls in an idle cycle is ignored. Each re-phase increments
+the re-phase counter in status.
+
+2.4  Resets
+-----------
+
+Both reset pins are active low, asserted asynchronously and released through
+a two-flop synchronizer in each clock that they reset.
+
+``rst_main_n`` resets every register on ``clk_main``, ``clk_half`` and
+``clk_qtr``. The divider flops are held at 0, so the divided clocks stop low
+while the reset is asserted. SRAM contents are kept. After release the
+sequencer starts as in section 2.2, every channel is disabled, the active
+parameter bank is bank 0, the commit is unarmed, every counter is zero and
+the host registers hold their reset values. While ``rst_main_n`` is asserted
+the ring front end keeps forwarding frames for other nodes and answers frames
+addressed to this node with the not-ready bit set, without executing them.
+
+``rst_ring_n`` resets the ring front end. Frames in progress are dropped and
+``ring_out_valid`` is held at 0. The sample path is not affected.
+
+Each side receives a synchronized indication of the other side's reset. The
+indication clears only that side's half of the request and acknowledge
+handshake, at a clock edge, after any SRAM access already issued has
+completed. The request in flight is dropped and is not answered. The toggle
+signals of the handshake are delayed by two destination cycles more than the
+reset indication, and are ignored while the indication is active, so that a
+reset of one side alone can never be taken as a new request. The data
+registers of the crossing have no reset.
+
+The minimum low time of each reset is given in the table below. It covers
+the two-flop synchronizers of both sides, the toggle delay and an SRAM access
+in progress.
+
+===========  ================  ======================================
+Reset        Minimum low time  Cleared state
+===========  ================  ======================================
+rst_main_n   250 ns            sample path, host registers, back end
+rst_ring_n   250 ns            ring front end, request buffer
+===========  ================  ======================================
+
+The ring front end takes its first byte at the third rising edge of
+``clk_ring`` after ``rst_ring_n`` rises. A frame that this node answers is
+executed only if its last byte arrives after the indication of
+``rst_main_n`` has cleared on the ring side, which is at most four rising
+edges of ``clk_ring`` after ``rst_main_n`` rises.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins drive the
+flops directly.
+
+2.5  Modes
+----------
+
+The two modes are listed in the table below.
+
+=====  =========  =======  ===================================================
+Mode   test_mode  scan_en  Clocking
+=====  =========  =======  ===================================================
+func   0          0        as in section 2.1
+shift  1          1        ``clk_main`` at 40.0 ns clocks every flop; the
+                           divider outputs and ``clk_ring`` are replaced by
+                           ``clk_main`` through clock muxes
+=====  =========  =======  ===================================================
+
+3  Number formats
+=================
+
+3.1  Samples
+------------
+
+Replay samples are 8-bit two's complement I and Q. A slot without a replay
+strobe takes the sample (0, 0). DAC samples are 12-bit two's complement.
+
+3.2  Carrier table
+------------------
+
+A carrier phase is a 32-bit unsigned fraction of a cycle. Its top four bits
+index the table below. ``cos[k]`` is round(31 cos(2 pi k / 16)) and
+``sin[k]`` is ``cos[(k - 4) mod 16]``.
+
+==  ===  ===  ==  ===  ===
+k   cos  sin  k   cos  sin
+==  ===  ===  ==  ===  ===
+0   31   0    8   -31  0
+1   29   12   9   -29  -12
+2   22   22   10  -22  -22
+3   12   29   11  -12  -29
+4   0    31   12  0    -31
+5   -12  29   13  12   -29
+6   -22  22   14  22   -22
+7   -29  12   15  29   -12
+==  ===  ===  ==  ===  ===
+
+3.3  Codes and chips
+--------------------
+
+A code of length *N* chips (2 to 16,383) starts at word *B* of a code memory.
+Chip *i* is bit ``i mod 64`` of word ``B + i / 64`` (integer division). A chip
+bit of 0 is the value +1 and a bit of 1 is -1.
+
+A code phase has a chip index *i* (14 bits, 0 to *N* - 1) and a fraction *f*
+(32 bits). A code rate is a 32-bit unsigned number of chips per sample times
+2^32, so every rate is below one chip per sample.
+
+For BOC(1,1) the subcarrier bit is the top bit of the fraction, and the value
+sent is the chip bit XOR the subcarrier bit. For BPSK the subcarrier bit is 0.
+
+3.4  Channel parameters
+-----------------------
+
+Each channel slot has three 64-bit parameter words, held in the ring node's
+parameter banks at word addresses 3c, 3c + 1 and 3c + 2 for channel slot c.
+Slots 0 to TS - 1 are synthetic channels. Slot TS + s is tracked satellite s
+(0 to 3).
+
+The word layout is given in the table below. Reserved bits are written as 0
+and read back as written.
+
+======  =======  ============================================================
+Word    Bits     Field
+======  =======  ============================================================
+0       63:32    carrier rate, two's complement, cycles per sample x 2^32
+0       31:0     code rate, unsigned
+1       63:32    carrier phase
+1       31:18    code chip index
+1       17:0     code fraction, bits 31:14 (bits 13:0 load as 0)
+2       8:0      code base word *B*
+2       22:9     code length *N*
+2       30:23    amplitude, unsigned
+2       31       enable
+2       32       BOC(1,1) when 1, BPSK when 0
+2       33       load phases: word 1 replaces the running phases
+2       63:34    reserved
+======  =======  ============================================================
+
+4  Numerically controlled oscillators
+=====================================
+
+Every channel, synthetic or tracked, has a carrier NCO and a code NCO. The
+state of a channel in slot *n* is its carrier phase *theta(n)*, chip index
+*i(n)* and fraction *f(n)*. Its rates in slot *n* are *rc(n)* (carrier) and
+*rk(n)* (code). The output of slot *n* uses the state of slot *n*. The next
+state is:
+
+- theta(n + 1) = theta(n) + rc(n), modulo 2^32.
+- f(n + 1) = f(n) + rk(n), modulo 2^32. On a carry, the chip index advances
+  by one and wraps from *N* - 1 to 0.
+
+When new parameters apply in slot *n*, the rates, code base, length,
+amplitude, enable and BOC bit take their new values in slot *n*. If the load
+phases bit is set, *theta(n)*, *i(n)* and *f(n)* are taken from word 1
+instead of from the recurrence.
+
+After ``rst_main_n`` every channel is disabled, with all phases, rates,
+lengths, bases and amplitudes zero. A chip index that is not below the
+channel's length gives undefined chips until the host loads valid phases.
+
+5  Synthetic channel engines
+============================
+
+5.1  Channel output
+-------------------
+
+Engine *e* serves channel slots 4e to 4e + 3, one per ``clk_main`` cycle. In
+slot *n* an enabled channel contributes
+
+- I = v x A x cos[k], Q = v x A x sin[k]
+
+where *v* is the chip value (+1 or -1) of chip *i(n)*, modulated as in
+section 3.3, *A* is the amplitude and *k* is bits 31:28 of *theta(n)*. A
+disabled channel contributes 0. The engine sum of slot *n* is the sum of its
+four channels, a 16-bit two's complement I and Q.
+
+A disabled channel contributes 0 from the slot in which it is disabled, and
+an engine whose channels are all disabled contributes 0 in every slot.
+
+5.2  Code memory
+----------------
+
+Each engine has one 512 x 64 code memory. A channel keeps a window of code
+words and fetches the next word ahead of need. A host write to a word that
+an enabled channel of that engine may use in the next 2 slots gives undefined
+chips for that channel. A host write or read of a code memory waits at most
+16 ``clk_main`` cycles for a free memory cycle.
+
+6  Tracking and regeneration
+============================
+
+6.1  Tracking engine
+--------------------
+
+The tracking engine serves tracked satellites 0 to 3, one per ``clk_main``
+cycle. The NCO of satellite *s* in slot *n* belongs to the live replay sample
+of slot *n*. Three chips are made from the code phase (*i*, *f*):
+
+=========  ============================================  ======================
+Replica    Chip index                                    Subcarrier bit (BOC)
+=========  ============================================  ======================
+early      *i* + 1 if f[31] = 1, else *i* (wrapping)     NOT f[31]
+prompt     *i*                                           f[31]
+late       *i* if f[31] = 1, else *i* - 1 (wrapping)     NOT f[31]
+=========  ============================================  ======================
+
+For BPSK the subcarrier bit is 0 for all three.
+
+6.2  Block timing
+-----------------
+
+Every change to a tracked satellite takes effect only at a block start. At
+each block start the following apply in order:
+
+1. Results of the loop estimator that finished since the last block start
+   (section 8) replace the carrier rate, code rate and, where estimated, the
+   amplitude of each satellite that they cover.
+2. Host parameters committed since the last block start (section 9.3) replace
+   the satellite's parameters as in section 4. They cancel the estimator's
+   result for that satellite, and mark the satellite so that the estimator
+   skips it when it processes the dump of the current epoch.
+3. The tracking engine takes each satellite's snapshot: the phases of that
+   slot and the rates, code base, length, enable, BOC bit and amplitude in
+   force in it.
+
+6.3  Regeneration
+-----------------
+
+The delayed stream in slot *n* carries the live sample of slot *n* - 2,048.
+The regeneration engine makes the prompt replica of each satellite for the
+delayed stream. When the delayed stream reaches a block start it restarts
+each satellite from that block start's snapshot, and between block starts it
+runs the same NCO recurrence with the snapshot's rates. Its replica of live
+slot *m* therefore equals the tracking engine's prompt replica of slot *m*:
+
+- repI = sum over enabled satellites of v_P x A x cos[k]
+- repQ = sum over enabled satellites of v_P x A x sin[k]
+
+The snapshot store holds four snapshots per satellite. Block starts must be
+such that at most four fall within any 2,049 consecutive slots, which holds
+for any epoch of 683 slots or more. A snapshot taken when the store is full is
+lost, the sticky overflow bit in status is set, and the replica is undefined
+until 2,049 slots after the next snapshot that is stored. The replica of a
+live slot before the first slot after ``rst_main_n`` is zero.
+
+The regeneration engine shares the tracking code memory. A tracked
+satellite's code words stay in use by regeneration for 2,048 slots after a
+change stops using them. The status bit *regen pending* of a satellite is set
+when host parameters apply to it at a block start, and cleared when
+regeneration has restarted from that block start's snapshot. While it is set
+the host must not write the code words that the satellite used before the
+change. The same rule as section 5.2 holds for the words in use.
+
+7  Correlators
+==============
+
+The correlators hold 24 accumulators: early, prompt and late, I and Q, for
+each satellite. For the live sample (rI, rQ) of slot *n* and an enabled
+satellite, with *k* from the tracking carrier phase and *v_x* the chip value
+of replica *x*:
+
+- I_x += v_x x (rI x cos[k] + rQ x sin[k])
+- Q_x += v_x x (rQ x cos[k] - rI x sin[k])
+
+A disabled satellite adds 0. The accumulators are 32-bit two's complement and
+wrap. Every epoch start clears them, so each holds the sum over the slots of
+one epoch.
+
+At each epoch mark the accumulated sums of the epoch that ended are copied to
+the dump registers, unless the loop estimator's program is running, in which
+case the dump is dropped and the dropped-epoch counter in status increments.
+The dump registers change only on a ``clk_main`` edge on which ``clk_half``
+rises, and are never read by the estimator on the edge at which they change.
+
+8  Loop estimator
+=================
+
+8.1  Program
+------------
+
+The loop estimator runs on ``clk_half`` with one 18 x 18 signed multiplier
+and a 40-bit accumulator. After each dump it runs a fixed program that
+occupies epoch slots 1 to 64 of the epoch whose start caused the dump. It
+reads, at its start, the dump registers, the host loop gains, and each
+satellite's enable and rates. An epoch mark that falls in slots 1 to 64 of a
+program has its dump dropped.
+
+For a dump register *x*, the operand is op(x) = sat18(x >>> S), where *S* is
+the host's dump shift, >>> is the arithmetic shift right and sat18 saturates
+to -131,072 to 131,071. For each satellite that was enabled at the start and
+is not marked by section 6.2, the program computes:
+
+- a = op(PQ) x Kc, negated if op(PI) < 0.
+  New carrier rate = carrier rate + (a >>> 16), modulo 2^32.
+- b = op(EI)^2 + op(EQ)^2 - op(LI)^2 - op(LQ)^2, d = sat18(b >>> 18),
+  c = d x Kk. New code rate = code rate + (c >>> 16), modulo 2^32.
+- If Ka is not zero: new amplitude = min(255, (min(\|op(PI)\|, 131,071) x
+  Ka) >>> 16). If Ka is zero the amplitude is not changed.
+
+Kc and Kk are 18-bit two's complement and Ka is a 17-bit unsigned gain
+(section 9.5). All products and sums are exact.
+
+8.2  Result
+-----------
+
+The results load at the first block start after slot 64 of the program, which
+is block 1 of a nominal epoch (section 6.2). The marks of section 6.2 are taken
+with the dump: a satellite whose host parameters applied in the epoch that
+ended is skipped.
+
+9  Ring node and parameter banks
+================================
+
+9.1  Ring forwarding
+--------------------
+
+The ring carries 12-byte frames on ``clk_ring``. The bytes of a frame arrive
+on consecutive cycles with ``ring_in_valid`` high, and frames may follow
+each other without a gap. A byte leaves on ``ring_out_data`` exactly 40
+``clk_ring`` cycles after it was captured. The frame format and commands are
+given in the interface specification.
+
+A frame whose response bit is set is forwarded unchanged. A frame with a
+non-zero hop count is forwarded with the hop count decremented. A frame with
+hop count 0 and the response bit clear is addressed to this node. It leaves
+with the response bit set, the not-ready bit set if it was not accepted, and
+for an accepted read the read data in its data bytes.
+
+9.2  Requests
+-------------
+
+A frame addressed to this node becomes a request when its last byte arrives.
+The front end holds one request in the crossing and one more in a request
+buffer, and serves them in order. A request that finds both full, or arrives
+while the main side is in reset, is not accepted. The forwarding delay of 40
+cycles covers the longest service time of a read, which is a read queued
+behind a bank write that waits for the commit copy (section 9.3): about 24
+``clk_ring`` cycles with four engines.
+
+9.3  Commit
+-----------
+
+The host writes channel parameters into the standby bank and arms the commit.
+Each write sets the update flag of its channel slot. At the next epoch mark
+the banks swap. In epoch slot *c*, for *c* = 0 to NCH - 1, the commit
+sequencer reads the three words of channel slot *c* from the new active bank,
+writes each into the other bank one cycle later, and holds them in a staging
+register. The standby bank so starts as a copy of the active set.
+
+A synthetic channel slot whose update flag was set applies its words in epoch
+slot *c* + 2. A tracked-satellite slot whose update flag was set applies them
+at the next block start. Slots whose flag was clear keep their running
+parameters. The update flags are cleared as the sequencer reads each slot and
+by ``rst_main_n``.
+
+Host writes and reads of the standby bank wait until the copy has finished.
+This order is fixed: a host write during the copy lands after the copy and
+is part of the next commit. An arm command that arrives during the copy
+applies to the next epoch mark.
+
+9.4  Code memory access
+-----------------------
+
+A code write or read names one of the engines' code memories or the tracking
+code memory. It waits for a free memory cycle (section 5.2). The order of a
+host write and a channel fetch of the same word is free.
+
+9.5  Host registers
+-------------------
+
+The host registers are written and read by ring commands. They change only on
+``clk_main`` edges at which neither divided clock rises, so a write takes
+effect within 4 slots of its request. The registers are listed in the
+interface specification.
+
+10  Combiner and latency
+========================
+
+10.1  Combiner
+--------------
+
+For the DAC sample of slot *t*, with *r* the replay sample of slot
+*t* - 2,052, *rep* the regeneration replica of live slot *t* - 2,052 and *syn*
+the sum of every engine's sum of slot *t* - 3:
+
+- x = 64 r - rep + syn, a 19-bit two's complement value.
+- y = sat12((x x G + 2,048) >>> 12), with *G* the 12-bit unsigned gain and
+  sat12 saturating to -2,048 to 2,047.
+
+I and Q are computed alike. The replay sample of a slot before the first slot
+after ``rst_main_n`` is 0, and so is an engine sum of such a slot.
+
+10.2  Latency and throughput
+----------------------------
+
+One sample enters and one leaves in every slot: 29.375 Msps at 117.5 MHz. The
+replay-to-DAC latency is 2,052 slots. The delay line advances in every slot
+whether or not a strobe came, so the latency does not depend on the input.
+``dac_valid`` is high in phase 1 of every slot from slot 0 after
+``rst_main_n``, and ``dac_data`` holds the sample of that slot from phase 1
+to phase 0 of the next slot.
+
+10.3  Replay capture
+--------------------
+
+The capture window of a slot runs from the cycle after the previous slot's
+phase 3 to its own phase 3, so idle cycles belong to the next slot. The
+replay sample of a slot is the last ``replay_data`` captured with
+``replay_valid`` high in its window. A window with no strobe gives (0, 0) and
+increments the missing-strobe counter. A window with two or more strobes
+keeps the last and increments the double-strobe counter.
+
+11  Memories
+============
+
+The eight SRAMs are listed in the table below. No memory has more requests
+than ports in any cycle. Every SRAM output is captured by a register at its
+pins with no logic in between, and used one cycle later. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST inputs are inactive.
+
+=====================================  =================================  ====================================
+Instance                               Macro                              Use
+=====================================  =================================  ====================================
+u_ingest/u_delay_ram0, u_delay_ram1    RM_IHPSG13_2P_512x32_c2_bm_bist    delay line, 1,024 words of two
+                                                                          samples; port A writes, port B reads
+u_engine[e]/u_code_ram                 RM_IHPSG13_1P_512x64_c2_bm_bist    synthetic codes of engine e
+u_track_code/u_code_ram                RM_IHPSG13_1P_512x64_c2_bm_bist    tracked codes, shared by tracking
+                                                                          and regeneration
+u_ring/u_bank0, u_bank1                RM_IHPSG13_1P_64x64_c2_bm_bist     ping-pong parameter banks
+=====================================  =================================  ====================================
+
+In the delay line a word is read at least one cycle before it is
+overwritten, and the two ports never address one word in the same cycle.
+
+12  Clock-domain transfers
+==========================
+
+The transfers between the synchronous clocks are single-cycle register
+transfers, except the dump registers. A ``clk_main`` register that feeds a
+divided domain changes only on edges at which that domain's clock does not
+rise.
+
+==============================  ==========================  ==========================================
+From                            To                          Timing
+==============================  ==========================  ==========================================
+engines, regeneration,          combiner (clk_qtr)          one clk_main period
+delay-line read (clk_main)
+combiner (clk_qtr)              DAC port register           one clk_main period
+correlator dump registers       estimator (clk_half)        two clk_main periods, from the dump
+                                                            registers only
+estimator results (clk_half)    tracking (clk_main)         one clk_main period, loaded at a
+                                                            block start
+ring request (clk_ring)         back end (clk_main)         toggle through a two-flop synchronizer,
+                                                            data held until acknowledged
+back end response (clk_main)    front end (clk_ring)        toggle through a two-flop synchronizer,
+                                                            data held
+==============================  ==========================  ==========================================
