@@ -91,7 +91,8 @@ The code memory number is the engine index for synthetic engines (0 to
 ``SYNTH_ENGINES`` - 1) and 8 for the tracking code memory. A code command to
 another number is answered with the not-ready bit set and not executed.
 
-The answer leaves with byte 0 unchanged (0), byte 1 with bit 7 set, bytes 2
+The answer leaves with byte 0 unchanged (0), byte 1 with bit 7 set (its other
+bits as received), bytes 2
 and 3 unchanged, and bytes 4 to 11 unchanged for writes and the arm command,
 or holding the word read. A frame that was not accepted leaves with bits 7
 and 6 set and its data bytes unchanged, and has no other effect. A frame that
@@ -138,6 +139,8 @@ Address  Bits    Reset  Name           Function
 1        57:54   0      dump shift     S
 1        63:58   0      reserved
 =======  ======  =====  =============  ============================================
+
+Reserved bits of the host registers are not stored and read as 0.
 
 5  Status
 =========

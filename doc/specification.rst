@@ -406,7 +406,10 @@ each other without a gap. A byte leaves on ``ring_out_data`` exactly 40
 ``clk_ring`` cycles after it was captured. The frame format and commands are
 given in the interface specification.
 
-A frame whose response bit is set is forwarded unchanged. A frame with a
+A frame whose response bit is set is forwarded unchanged. A burst of fewer
+than twelve bytes is forwarded as received, with its first byte decremented
+when it is non-zero and the second byte does not carry the response bit, and
+is never answered. A frame with a
 non-zero hop count is forwarded with the hop count decremented. A frame with
 hop count 0 and the response bit clear is addressed to this node. It leaves
 with the response bit set, the not-ready bit set if it was not accepted, and
@@ -421,7 +424,15 @@ buffer, and serves them in order. A request that finds both full, or arrives
 while the main side is in reset, is not accepted. The forwarding delay of 40
 cycles covers the longest service time of a read, which is a read queued
 behind a bank write that waits for the commit copy (section 9.3): about 24
-``clk_ring`` cycles with four engines.
+``clk_ring`` cycles with four engines. Status and host-register reads do not
+wait for the copy.
+
+A request accepted while the main side runs and then dropped by
+``rst_main_n``, in the buffer or in the crossing, is answered with the
+response bit set, the not-ready bit clear and its data bytes unchanged. When
+``rst_ring_n`` is asserted, a code access whose memory request has been
+raised completes on the main side, while a bank access still waiting for the
+copy is dropped.
 
 9.3  Commit
 -----------

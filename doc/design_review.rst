@@ -1,0 +1,90 @@
+..  ===========================================================================
+..  design_review.rst : review findings on the Maritime-CMB plan
+..  ===========================================================================
+
+=================================
+Maritime-CMB design review
+=================================
+
+1  Scope
+========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the timing, area and power budgets. A second review of the
+plan added cases C1 to C6. Each finding below gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or layout run that covers it.
+
+2  Findings
+===========
+
+The findings of the first review are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+R1    high      A misaligned ``sample_sync`` in phase 1     Re-phase by stretching: the slot runs to    bench run ``rephase``
+                forced phase 0 next: phases 2 and 3 were    phase 3, one to three idle cycles hold
+                skipped, eight channels and two             the dividers, the epoch starts on the new
+                satellites missed an NCO update and the     grid. Pipelines carry their phase.
+                latency grew to 2,058.
+R2    high      After reset every engine's clock gate was   Parameters, enables, code memory and its    bench run ``host``
+                closed, so the commit that enables a        port run on the free clock; windows free
+                channel and any code write found no clock.  the port for host accesses with a bounded
+                With four channels enabled the code port    wait.
+                was busy in every cycle.
+R3    high      Tracked satellites changed after the        Changes only at block starts, host values   bench run ``commit``
+                block-0 snapshot, so regeneration replayed  first; snapshots hold the values entering
+                about 1,010 samples with old values; the    the NCOs plus base, length, enable and
+                estimator overwrote a new aid.              amplitude; three words per channel slot.
+R4    medium    The copy reads one word a cycle, so no      Stage each slot's words and apply them at   bench run ``commit``
+                channel could take its new set at once;     slot k + 2; copy each word into the other
+                the standby bank held values from two       bank; host writes wait for the copy.
+                commits back.
+R5    medium    Dump registers enabled in phase 0 left      Dump registers change only where            RTL assertions in every bench
+                8.51 ns, not 17.02 ns; ``-setup 2`` alone   ``clk_half`` rises and are never read at    run; exception reason in the
+                defaults to ``-end``; a flop-generated      that edge; ``-setup 2 -start`` and          constraints
+                clock races same-edge data in simulation.   ``-hold 1 -start`` from them only.
+R6    high      Divider flops on an early tap lay outside   Each divider on a main leaf at about        clock report on the routed
+                the insertion window and 1.95 ns from the   2.05 ns inside its domain, no gate in the   database
+                ``sample_sync`` register.                   divided trees.
+R7    medium    An asynchronous copy of ``rst_ring_n``      Cross-side reset indications are            bench run ``reset_ring``
+                cleared the request registers inside an     synchronized and clear only handshake
+                SRAM write's setup window.                  state, after an issued access completes.
+R8    medium    A ``sample_sync`` under 1,024 slots after   Fixed program length; dumps held while it   bench run ``estimator``
+                the last reloaded the dump registers        runs; an epoch mark inside it is counted
+                mid-program.                                and dropped.
+R9    medium    An answered frame left with hop count 0     Answered frames carry a response bit and    bench run ``ring``
+                and the next node executed it again.        pass unchanged.
+R10   medium    Rotated code SRAMs had their Metal4 bars    No rotated macros; Metal5 stripes placed    sign-off grid and drop checks;
+                parallel to the Metal5 stripes.             by query across each macro's supply bars.   floorplan check in CI
+R11   medium    Tree, repair and hold padding take a 53%    Plan at 20% growth; outline fixed from the  utilization report of the
+                plan to about 55.5%.                        routed area of the first full pass.         first routed pass
+R12   medium    The cell limit allows twice the size; no    Latency spread is a goal; cells stay at     first synthesis; clock report
+                goal bounds insertion delay or skew.        twice the estimate; the project's clock
+                                                            report bounds insertion and skew.
+====  ========  ==========================================  ==========================================  ==============================
+
+The cases of the second review are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+C1    high      A commit that changes only synthetic        An update flag per channel slot, set by a   bench run ``commit``
+                channel 0 also reapplied the stale aiding   host write to the standby bank; only
+                values of every tracked satellite.          flagged slots apply.
+C2    medium    A second ring write arriving while the      A one-frame request buffer; the 40-cycle    bench run ``host``
+                first waits for the commit copy was lost.   forwarding delay covers a read queued
+                                                            behind a blocked write.
+C3    medium    A reset of the ring side alone could look   Toggles delayed two cycles past the reset   bench run ``reset_ring``
+                like a new request and write a memory.      indication and ignored while it is active;
+                                                            crossing data registers unreset; minimum
+                                                            reset lengths stated.
+C4    medium    A gated engine kept adding its last sum     The gate stays open until zero sums have    bench run ``saturation``
+                after its channels were disabled.           passed the pipeline and output register.
+C5    medium    Re-phasing lost one engine result and       Every sample pipeline holds in idle         bench run ``rephase``
+                repeated another.                           cycles, SRAM captures included.
+C6    medium    The host could overwrite a code that        Rule in the specification and a regen       bench run ``commit``
+                regeneration still needed.                  pending status bit.
+====  ========  ==========================================  ==========================================  ==============================
