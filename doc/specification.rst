@@ -64,7 +64,9 @@ start of phases 0 and 2. ``clk_qtr`` is high in phases 0 and 1, and
 Every slot has a slot number within its epoch, counted from 0 by a 15-bit
 counter that wraps at 32,768. A *block start* is a slot whose number is a
 multiple of 1,024. Slot 0 of every epoch is therefore a block start, and the
-last block of a nominal epoch of 29,375 slots is 703 slots long.
+last block of a nominal epoch of 29,375 slots is 703 slots long. When the
+counter wraps without a ``sample_sync`` the new slot 0 is a block start but
+not an epoch start.
 
 When ``rst_main_n`` is released the sequencer begins slot 0 of an epoch in
 phase 0. This reset epoch is not an epoch mark: the correlators do not dump
@@ -87,8 +89,10 @@ the sync cycle. No slot loses a phase and no divided period is shortened.
 In an idle cycle no unit starts work, both divider outputs hold their low
 level, and every ``clk_main`` sample pipeline holds its state, including the
 phases that it carries and its SRAM output captures. Host accesses go on. A
-sync cycle that falls in an idle cycle is ignored. Each re-phase increments
-the re-phase counter in status.
+sync cycle that falls in an idle cycle is ignored. Where a slot holds two
+sync cycles, the last one decides: each misaligned one counts as a re-phase,
+and a sync cycle in phase 3 starts the new epoch in the next cycle. Each
+re-phase increments the re-phase counter in status.
 
 2.4  Resets
 -----------
@@ -184,7 +188,8 @@ k   cos  sin  k   cos  sin
 --------------------
 
 A code of length *N* chips (2 to 16,383) starts at word *B* of a code memory.
-Chip *i* is bit ``i mod 64`` of word ``B + i / 64`` (integer division). A chip
+Chip *i* is bit ``i mod 64`` of word ``(B + i / 64) mod 512`` (integer
+division). A chip
 bit of 0 is the value +1 and a bit of 1 is -1.
 
 A code phase has a chip index *i* (14 bits, 0 to *N* - 1) and a fraction *f*
