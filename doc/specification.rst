@@ -314,6 +314,12 @@ each block start the following apply in order:
    slot and the rates, code base, length, enable, BOC bit and amplitude in
    force in it.
 
+Host parameters need at least 24 slots between their apply slot and the
+block start at which they take effect, so that the code words of the new
+phase are fetched in time. A block start sooner than that gives undefined
+chips for that satellite until the following block start. In a nominal epoch
+the gap is over 1,000 slots.
+
 6.3  Regeneration
 -----------------
 
@@ -329,9 +335,11 @@ slot *m* therefore equals the tracking engine's prompt replica of slot *m*:
 
 The snapshot store holds four snapshots per satellite. Block starts must be
 such that at most four fall within any 2,049 consecutive slots, which holds
-for any epoch of 683 slots or more. A snapshot taken when the store is full is
-lost, the sticky overflow bit in status is set, and the replica is undefined
-until 2,049 slots after the next snapshot that is stored. The replica of a
+for any epoch of 683 slots or more. A snapshot is lost when it would be the
+fifth within 2,049 consecutive slots: the sticky overflow bit in status is
+set, a host change that it carried does not set its regen pending bit, and
+the replica is undefined until 2,049 slots after the next snapshot that is
+stored. The replica of a
 live slot before the first slot after ``rst_main_n`` is zero.
 
 The regeneration engine shares the tracking code memory. A tracked
@@ -389,7 +397,10 @@ is not marked by section 6.2, the program computes:
   Ka) >>> 16). If Ka is zero the amplitude is not changed.
 
 Kc and Kk are 18-bit two's complement and Ka is a 17-bit unsigned gain
-(section 9.5). All products and sums are exact.
+(section 9.5). All products and sums are exact. The gains and the dump shift
+are read in epoch slot 1, so a host register write less than two slots before
+or after an epoch mark may take effect in that epoch's program or in the
+next one.
 
 8.2  Result
 -----------
