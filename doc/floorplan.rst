@@ -11,10 +11,11 @@ Maritime-CMB floorplan
 
 The block is a rectangle of about 1.6:1 with its long side west to east. Data
 flows from the replay pins on the west edge to the DAC pins on the east edge.
-The outline is sized for 53% utilization, counted as the area of the cells and
-memories over the core area, without filler.
+The outline is sized for 53% utilization of the placed design, counted as the
+area of the cells and memories over the core area, without filler. The clock
+tree, timing repair and hold buffers then take it to about 55.5%.
 
-The first estimate is derived in the table below.
+The plan's first estimate is derived in the table below.
 
 ==============================================  ==============
 Item                                            Value
@@ -24,13 +25,27 @@ Mean cell area                                  25 um2
 Cell area                                       775,000 um2
 Tree, repair and hold padding (20%)             155,000 um2
 Memory area (section 2)                         1,002,688 um2
-Total                                           1,932,688 um2
 Core area at 53%                                3.647 mm2
 Core at 1.6:1                                   2,416 x 1,510 um
-Core as set (``CORE_WIDTH``, ``CORE_HEIGHT``)   2,430 x 1,520 um
-Core after snapping to sites and rows           2,429.76 x 1,519.56 um
-Planned utilization of that core                52.3%
-Die (core margins 10.08 um and 11.34 um)        2,449.92 x 1,542.24 um
+First core                                      2,430 x 1,520 um
+==============================================  ==============
+
+The first placement of the whole RTL came out at 60.5% in that core. The
+netlist has 40,164 cells, 14,362 of them flops, where the plan counted on
+31,000 cells in all, and scan and placement repair raise the cell area to
+1,229,800 um2. The outline was sized again from that placement, as the table
+below shows.
+
+==============================================  ==============
+Item                                            Value
+==============================================  ==============
+Placed cell area, first placement               1,229,800 um2
+Memory area                                     1,002,688 um2
+Core area at 53%                                4.212 mm2
+Core at 1.6:1                                   2,596 x 1,623 um
+Core as set (``CORE_WIDTH``, ``CORE_HEIGHT``)   2,600 x 1,625 um
+Core after snapping to sites and rows           2,599.68 x 1,621.62 um
+Die (core margins 10.08 um and 11.34 um)        2,619.84 x 1,644.30 um
 ==============================================  ==============
 
 The core edges lie on the 0.48 um site grid and the 3.78 um row grid, so the
@@ -68,21 +83,21 @@ macro sizes.
 Instance                           Orient  Pins face  Lower left (um)     Place
 =================================  ======  =========  ==================  =================
 u_track_code/u_code_ram            MX      north      0, 0                south edge, west
-u_ingest/u_delay_ram0              MX      north      1,018.56, 0         south edge
-u_ingest/u_delay_ram1              MX      north      1,743.84, 0         south edge, east
-g_engine[0].u_engine/u_code_ram    R0      south      0, 1,326.78         north edge, west
-g_engine[1].u_engine/u_code_ram    R0      south      1,004.16, 1,326.78  north edge
-g_engine[2].u_engine/u_code_ram    R0      south      1,644.96, 997.92    east half, inside
-u_ring/u_bank0                     MX      north      822.24, 763.56      centre, upper
-u_ring/u_bank1                     R0      south      822.24, 687.96      centre, lower
+u_ingest/u_delay_ram0              MX      north      1,188.48, 0         south edge
+u_ingest/u_delay_ram1              MX      north      1,913.76, 0         south edge, east
+g_engine[0].u_engine/u_code_ram    R0      south      0, 1,428.84         north edge, west
+g_engine[1].u_engine/u_code_ram    R0      south      1,004.16, 1,428.84  north edge
+g_engine[2].u_engine/u_code_ram    R0      south      1,814.88, 1,099.98  east half, inside
+u_ring/u_bank0                     MX      north      907.20, 812.70      centre, upper
+u_ring/u_bank1                     R0      south      907.20, 740.88      centre, lower
 =================================  ======  =========  ==================  =================
 
 The two delay-line memories are 40 um apart and flush with the east edge.
 Engine 2's code memory is 330 um (``ENGINE2_DROP``) below the north edge, so
 that its engine, the combiner and the DAC port lie between it and the delay
 line, next to the DAC pins. The parameter banks stand back to back, 10 um
-apart (``BANK_GAP``), with their pins facing the engines above and the
-tracking logic below.
+apart (``BANK_GAP``) before the snap to the rows, which leaves 7.46 um, with
+their pins facing the engines above and the tracking logic below.
 
 Every memory has a halo of 20 um (``MACRO_HALO``), written to the database,
 and the rows are cut around each memory and its halo, so that no cell is
@@ -97,14 +112,14 @@ is measured from the memories' places, inside their halos.
 ======  ==============================================  ======================  =======
 Edge    Ports                                           Span (um, die)          Layer
 ======  ==============================================  ======================  =======
-South   ``clk_main rst_main_n sample_sync test_mode``   814.56 to 1,008.64      Metal2
+South   ``clk_main rst_main_n sample_sync test_mode``   814.56 to 1,178.56      Metal2
         ``scan_en scan_in scan_out``
 North   ``clk_ring rst_ring_n ring_in_* ring_out_*``    814.56 to 994.24        Metal2
-West    ``replay_data replay_valid``                    222.68 to 1,318.12      Metal3
-East    ``dac_data dac_valid``                          251.11 to 989.26        Metal3
+West    ``replay_data replay_valid``                    222.68 to 1,420.18      Metal3
+East    ``dac_data dac_valid``                          251.11 to 1,091.32      Metal3
 ======  ==============================================  ======================  =======
 
-The south span is the 234 um gap between the tracking code memory and the
+The south span is the 404 um gap between the tracking code memory and the
 delay line. It also holds the root of the main clock tree. The north span is
 the 220 um gap (``NORTH_GAP``) between the code memories of engines 0 and 1,
 where the ring front end is placed.
@@ -129,12 +144,27 @@ TopMetal1     vertical    4.0 um     75.6 um       block supply pins, VDD and VS
 ============  ==========  =========  ============  ==================================
 
 The memories' supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``) run upright on
-Metal4. Over each memory, pairs of Metal5 straps cross them inside the height
-of the ``VDDARRAY!`` bar, which the grid script reads from the placed macro,
-so that every strap meets all three bars. The straps keep 2 um from the ends
-of the bar. In a parameter bank the bar spans only 45.5 to 64.4 um from the
-pin edge, and one pair at a 14.9 um pitch fits it. The Metal5 straps join the
-Metal4 bars below and the TopMetal1 straps above. ``VDDARRAY!`` is tied to VDD.
+Metal4. Most ``VDD!`` bars cover only the periphery next to the pin edge, the
+``VDDARRAY!`` bars only the array, and the ``VSS!`` bars the full height. Over
+each memory, pairs of Metal5 straps therefore cross the bars in two bands:
+where every ``VDD!`` bar runs and where every ``VDDARRAY!`` bar runs. The grid
+script reads both bands from the placed macro. The straps keep 2 um from the
+ends of the bars. The bands are given in the table below, measured from the
+pin edge.
+
+===============================  ==================  ==================
+Macro                            ``VDD!`` band (um)  Array band (um)
+===============================  ==================  ==================
+RM_IHPSG13_2P_512x32_c2_bm_bist  0 to 47.0           53.4 to 219.8
+RM_IHPSG13_1P_512x64_c2_bm_bist  0 to 38.8           45.5 to 191.3
+RM_IHPSG13_1P_64x64_c2_bm_bist   0 to 38.8           45.5 to 64.4
+===============================  ==================  ==================
+
+In a parameter bank the array band is 18.9 um high, and one pair at a 14.9 um
+pitch fits it. The Metal5 straps join the Metal4 bars below and the TopMetal1
+straps above. ``VDDARRAY!`` is tied to VDD. The memory grids keep a halo of
+1 um, because a grid's halo removes a neighbour's straps inside it, and the
+two banks stand closer together than the 20 um placement halo.
 
 The static drop must stay within 2.5% of the supply.
 

@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : floorplan rules on a placed DEF
+# ============================================================================
+"""Floorplan rules on a placed DEF and the flow's settings.
+
+Exits 1 if a check fails, and 2 if an input is missing or a line cannot be read.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+UTILIZATION_PCT = (51.0, 55.0)
+ASPECT = (1.55, 1.65)
+LAYER_STACK = ("Metal1", "TopMetal1")
+ORIENTS = {"N": "R0", "FS": "MX"}
+
+# Memory arrangement: instance pattern, side of its pins, and where it stands.
+MEMORIES = [
+    ("u_track_code/*",              "north", "south edge"),
+    ("u_ingest/u_delay_ram0/*",     "north", "south edge"),
+    ("u_ingest/u_delay_ram1/*",     "north", "south edge"),
+    ("g_engine[[]0[]].u_engine/*",  "south", "north edge"),
+    ("g_engine[[]1[]].u_engine/*",  "south", "north edge"),
+    ("g_engine[[]2[]].u_engine/*",  "south", "east half"),
+    ("u_ring/u_bank0/*",            "either", "centre"),
+    ("u_ring/u_bank1/*",            "either", "centre"),
+]
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+
+
+def read_settings(path):
+    """Plain 'NAME = value' lines with continuations; make functions are kept as text."""
+    settings = {}
+    lines = read_text(path).split("\n")
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        number = index + 1
+        while line.endswith("\\"):
+            index += 1
+            if index == len(lines):
+                raise Unreadable(f"{path}:{number}: continuation at the end of the file")
+            line = line[:-1] + " " + lines[index]
+        index += 1
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)\s*[:?]?=\s*(.*)", text)
+        if not match:
+            raise Unreadable(f"{path}:{number}: cannot read: {line.strip()}")
+        settings[match.group(1)] = " ".join(match.group(2).split())
+    return settings
+
+
+def read_lefs(paths):
+    layers, masters, sites = [], {}, {}
+    for path in paths:
+        text = read_text(path)
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            kind = re.search(r"^\s*TYPE\s+(\w+)", body, re.M)
+            if kind and kind.group(1) == "ROUTING" and name not in layers:
+                layers.append(name)
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+(?:\s+\w+)?)\s*;", body, re.M)
+            if not size or not kind:
+                raise Unreadable(f"{path}: macro {name} has no SIZE or CLASS")
+            pin_y = []
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                for rect in re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin_body):
+                    pin_y += [float(rect[1]), float(rect[3])]
+            masters[name] = {
+                "width": float(size.group(1)), "height": float(size.group(2)),
+                "class": kind.group(1).split()[0], "spacer": "SPACER" in kind.group(1),
+                "pin_y": (min(pin_y), max(pin_y)) if pin_y else None,
+            }
+    if not layers or not sites:
+        raise Unreadable("no technology LEF or no site among the LEF files")
+    return layers, masters, sites
+
+
+def section(text, name, path):
+    match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END\s+{name}\s*$", text, re.M | re.S)
+    if not match:
+        raise Unreadable(f"{path}: no {name} section")
+    statements = [part.strip() for part in match.group(2).split(";") if part.strip()]
+    if len(statements) != int(match.group(1)):
+        raise Unreadable(f"{path}: {name} declares {match.group(1)} entries and holds {len(statements)}")
+    return statements
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or rectangular DIEAREA")
+    scale = float(units.group(1))
+    layout = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": [], "pins": []}
+
+    for line in re.findall(r"^ROW\s.*$", text, re.M):
+        match = re.fullmatch(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                             r"\s+STEP\s+(\d+)\s+(\d+)\s*;", line.strip())
+        if not match:
+            raise Unreadable(f"{path}: cannot read: {line.strip()}")
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        layout["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x), int(count_y),
+                               int(step_x) / scale, int(step_y) / scale))
+    layout["tracks"] = sorted(set(re.findall(r"^TRACKS\s+[XY]\s.*LAYER\s+(\S+)\s*;", text, re.M)))
+
+    for statement in section(text, "COMPONENTS", path):
+        match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
+        if not match:
+            raise Unreadable(f"{path}: cannot read component: {statement[:80]}")
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+        layout["components"].append({
+            "name": match.group(1).replace("\\", ""), "master": match.group(2),
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+            "halo": [int(value) / scale for value in halo.groups()] if halo else None,
+        })
+
+    for statement in section(text, "PINS", path):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+        if not match:
+            raise Unreadable(f"{path}: cannot read pin: {statement[:80]}")
+        ports = []
+        for port in re.split(r"\+\s+PORT", statement)[1:] or [statement]:
+            layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if layer and place:
+                x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
+                box = [int(value) / scale for value in layer.groups()[1:]]
+                ports.append((layer.group(1), x + box[0], y + box[1], x + box[2], y + box[3]))
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        layout["pins"].append({"name": match.group(1), "use": use.group(1) if use else "SIGNAL", "ports": ports})
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<22} {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def box_of(component, masters):
+    x, y, orient = component["place"]
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def overlaps(one, two, slack=1e-3):
+    return (one[0] < two[2] - slack and two[0] < one[2] - slack
+            and one[1] < two[3] - slack and two[1] < one[3] - slack)
+
+
+def pin_facing(component, masters):
+    """The side of the placed macro that holds its signal pins."""
+    master = masters[component["master"]]
+    low, high = master["pin_y"]
+    at_bottom = high < master["height"] / 2
+    orient = component["place"][2]
+    if orient == "N":
+        return "south" if at_bottom else "north"
+    if orient == "FS":
+        return "north" if at_bottom else "south"
+    return "sideways"
+
+
+def check(layout, settings, layers, masters, sites, report):
+    missing = sorted({c["master"] for c in layout["components"]} - set(masters))
+    if missing:
+        raise Unreadable(f"masters without LEF: {', '.join(missing[:5])}")
+    unplaced = [c["name"] for c in layout["components"] if c["place"] is None]
+    report.item("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", such as {unplaced[0]}" if unplaced else ""))
+    if unplaced:
+        return
+
+    # core and die
+    if not layout["rows"]:
+        raise Unreadable("the DEF has no rows")
+    unknown = sorted({r[0] for r in layout["rows"]} - set(sites))
+    if unknown:
+        raise Unreadable(f"rows of sites without LEF: {', '.join(unknown)}")
+    row_height = max(sites[r[0]][1] for r in layout["rows"])
+    core = [min(r[1] for r in layout["rows"]), min(r[2] for r in layout["rows"]),
+            max(r[1] + r[3] * r[5] for r in layout["rows"]),
+            max(r[2] + (r[4] - 1) * r[6] + row_height for r in layout["rows"])]
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_area = core_width * core_height
+
+    # utilization
+    cell_area = macro_area = 0.0
+    for component in layout["components"]:
+        master = masters[component["master"]]
+        if master["spacer"]:
+            continue
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        else:
+            cell_area += area
+    utilization = 100 * (cell_area + macro_area) / core_area
+    report.item("utilization", UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
+                f"{utilization:.2f}% of {core_width:.1f} x {core_height:.1f} um (cells {cell_area:.0f}, "
+                f"macros {macro_area:.0f} um2; {UTILIZATION_PCT[0]:g} to {UTILIZATION_PCT[1]:g}%)")
+
+    aspect = core_width / core_height
+    report.item("aspect", ASPECT[0] <= aspect <= ASPECT[1] and core_width > core_height,
+                f"{aspect:.3f}, long side west to east ({ASPECT[0]} to {ASPECT[1]})")
+
+    for name in ("CORE_WIDTH", "CORE_HEIGHT", "MACRO_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+        if name not in settings:
+            raise Unreadable(f"the settings lack {name}")
+    site_width = min(sites[r[0]][0] for r in layout["rows"])
+    report.item("outline", abs(core_width - float(settings["CORE_WIDTH"])) < site_width
+                and abs(core_height - float(settings["CORE_HEIGHT"])) < row_height,
+                f"core {core_width:.2f} x {core_height:.2f} um, settings {settings['CORE_WIDTH']} x {settings['CORE_HEIGHT']}")
+
+    # memories
+    macros = [c for c in layout["components"] if masters[c["master"]]["class"] == "BLOCK"]
+    bad_orient = [f"{c['name']} {c['place'][2]}" for c in macros if c["place"][2] not in ORIENTS]
+    report.item("macro_orient", macros and not bad_orient,
+                f"{len(macros)} macros, all R0 or MX" if not bad_orient else "turned: " + "; ".join(bad_orient))
+
+    halo = float(settings["MACRO_HALO"])
+    no_halo = [c["name"] for c in macros if not c["halo"] or min(c["halo"]) < halo - 1e-6]
+    report.item("macro_halo", not no_halo,
+                f"every macro has a halo of {halo:g} um" if not no_halo else "halo missing or short: " + "; ".join(no_halo))
+
+    keep_out = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in (box_of(c, masters) for c in macros)]
+    cells_in = [c["name"] for c in layout["components"]
+                if masters[c["master"]]["class"] != "BLOCK"
+                and any(overlaps(box_of(c, masters), area) for area in keep_out)]
+    rows_in = [r for r in layout["rows"]
+               if any(overlaps((r[1], r[2], r[1] + r[3] * r[5], r[2] + row_height), area) for area in keep_out)]
+    report.item("keep_out", not cells_in and not rows_in,
+                f"{len(rows_in)} rows and {len(cells_in)} cells inside macro halos"
+                + (f", such as {cells_in[0]}" if cells_in else ""))
+
+    check_arrangement(macros, masters, core, report)
+
+    # pins
+    die = layout["die"]
+    edges = {"WEST_PINS": ("west", lambda p: abs(p[1] - die[0]) < 1e-3),
+             "EAST_PINS": ("east", lambda p: abs(p[3] - die[2]) < 1e-3),
+             "SOUTH_PINS": ("south", lambda p: abs(p[2] - die[1]) < 1e-3),
+             "NORTH_PINS": ("north", lambda p: abs(p[4] - die[3]) < 1e-3)}
+    signal_pins = [p for p in layout["pins"] if p["use"] not in ("POWER", "GROUND")]
+    wrong = []
+    for pin in signal_pins:
+        homes = [key for key in edges if any(fnmatch.fnmatchcase(pin["name"], pattern)
+                                             for pattern in settings.get(key, "").split())]
+        if len(homes) != 1 or not pin["ports"]:
+            wrong.append(f"{pin['name']} ({len(homes)} edges, {len(pin['ports'])} shapes)")
+        elif not all(edges[homes[0]][1](port) for port in pin["ports"]):
+            wrong.append(f"{pin['name']} off the {edges[homes[0]][0]} edge")
+    report.item("pin_edges", signal_pins and not wrong,
+                f"{len(signal_pins)} signal pins on their edges" if not wrong else "; ".join(wrong[:6]))
+
+    # layers
+    low, high = (layers.index(name) if name in layers else -1 for name in LAYER_STACK)
+    allowed = layers[low:high + 1] if low >= 0 and high >= 0 else []
+    stack = [settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]]
+    report.item("routing_layers", all(name in allowed for name in stack) and stack[1] == LAYER_STACK[1],
+                f"signals on {stack[0]} to {stack[1]}, within {LAYER_STACK[0]} to {LAYER_STACK[1]}")
+    used = sorted({port[0] for pin in layout["pins"] for port in pin["ports"]} | set(layout["tracks"]))
+    above = [name for name in used if name not in allowed]
+    supply = [pin for pin in layout["pins"] if pin["use"] in ("POWER", "GROUND")]
+    supply_layers = sorted({port[0] for pin in supply for port in pin["ports"]})
+    report.item("pin_layers", not above and supply and supply_layers == [LAYER_STACK[1]],
+                f"pins and tracks on {', '.join(used)}; supply pins on {', '.join(supply_layers) or 'none'}")
+
+
+def check_arrangement(macros, masters, core, report):
+    """Each memory faces and stands as the floorplan has it."""
+    core_mid_x = (core[0] + core[2]) / 2
+    core_mid_y = (core[1] + core[3]) / 2
+    problems, banks = [], []
+    for pattern, facing, where in MEMORIES:
+        found = [c for c in macros if fnmatch.fnmatchcase(c["name"], pattern)]
+        if len(found) != 1:
+            problems.append(f"{pattern}: {len(found)} instances")
+            continue
+        component = found[0]
+        box = box_of(component, masters)
+        side = pin_facing(component, masters)
+        stands = {
+            "south edge": abs(box[1] - core[1]) < 4,
+            "north edge": abs(box[3] - core[3]) < 4,
+            "east half": box[0] > core_mid_x - 1 and abs(box[3] - core[3]) >= 4,
+            "centre": True,
+        }[where]
+        if facing != "either" and side != facing or not stands:
+            problems.append(f"{component['name']}: pins face {side}, {'' if stands else 'not '}on the {where}")
+        if where == "centre":
+            banks.append((component, box, side))
+    if len(banks) == 2:
+        (upper, upper_box, upper_side), (lower, lower_box, lower_side) = sorted(banks, key=lambda b: -b[1][1])
+        centred = all(abs((b[0] + b[2]) / 2 - core_mid_x) < 50 and abs(b[1] - core_mid_y) < 100
+                      for _, b, _ in banks)
+        if not (upper_side == "north" and lower_side == "south" and centred):
+            problems.append(f"banks: upper faces {upper_side}, lower faces {lower_side}, "
+                            f"{'centred' if centred else 'off centre'}")
+    report.item("macro_arrangement", not problems, "memories face and stand as planned" if not problems
+                else "; ".join(problems))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        layers, masters, sites = read_lefs(args.lef)
+        layout = read_def(args.def_file)
+        check(layout, settings, layers, masters, sites, report)
+    except Unreadable as error:
+        print(f"ERROR  {error}")
+        print(f"{report.passed} passed, {report.failed + 1} failed")
+        sys.exit(2)
+    print(f"{report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
