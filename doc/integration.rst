@@ -15,7 +15,7 @@ below. Each is built by ``make`` from the repository.
 =========================  ==================================================
 View                       Use
 =========================  ==================================================
-GDS                        the block's layout with the eight SRAMs merged
+GDS                        the block's layout with the seven SRAMs merged
 LEF                        abstract for the chip's placement and routing
 Liberty, slow and fast     timing model at 1.08 V 125 C and 1.32 V -40 C
 Verilog netlist            the routed netlist, with scan

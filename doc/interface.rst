@@ -50,7 +50,7 @@ for the life of the link. After a re-phase the strobe therefore falls in the
 same phase of the new grid. ``dac_valid`` is high in phase 1 of every slot.
 
 ``sample_sync`` is a one-cycle strobe at each 1 ms epoch, nominally every
-29,375 slots. Epochs shorter than 683 slots are outside the regeneration
+29,375 slots. Epochs shorter than 1,024 slots are outside the regeneration
 rule of the specification, section 6.3.
 
 2  Ring frames
@@ -117,7 +117,9 @@ two arms before an epoch mark                 one commit
 host code write and a channel fetch           order free; the host must keep to the rule of the
 of one word                                   specification, sections 5.2 and 6.3
 host register write and its use               takes effect within 4 slots of the request
-host request and ``rst_main_n``               answered not ready, not executed
+host request arriving during ``rst_main_n``  answered not ready, not executed
+host request accepted, then ``rst_main_n``    dropped; answered with the response bit set,
+                                              not-ready clear and the data bytes unchanged
 host request and ``rst_ring_n``               a request already issued completes on the main side;
                                               it is not answered
 ============================================  ==========================================================

@@ -17,10 +17,11 @@ subtracts them, adds synthetic channels and drives 12-bit I/Q to the DAC
 interface at 29.375 Msps.
 
 The block is hardened flat as one level, ``maritime_cmb``, on IHP SG13G2 with
-eight kit SRAMs. The sizing parameter ``SYNTH_ENGINES`` sets the number of
-synthetic channel engines, each with four channels. The specified
-configuration has three engines (12 synthetic channels); 2 to 4 are
-supported. Ports, registers and the ring protocol are given in the interface
+kit SRAMs. The sizing parameter ``SYNTH_ENGINES`` sets the number of
+synthetic channel engines, each with four channels and its own code memory,
+and 2 to 4 are supported. The block is built with two engines (8 synthetic
+channels and seven SRAMs), the value whose first synthesis came nearest the
+planned 31,000 cells. Ports, registers and the ring protocol are given in the interface
 specification (doc/interface.rst).
 
 In this document a *slot* is one sample period of four ``clk_main`` cycles,
@@ -335,7 +336,7 @@ slot *m* therefore equals the tracking engine's prompt replica of slot *m*:
 
 The snapshot store holds four snapshots per satellite. Block starts must be
 such that at most four fall within any 2,049 consecutive slots, which holds
-for any epoch of 683 slots or more. A snapshot is lost when it would be the
+for any sequence of epochs of 1,024 slots or more. A snapshot is lost when it would be the
 fifth within 2,049 consecutive slots: the sticky overflow bit in status is
 set, a host change that it carried does not set its regen pending bit, and
 the replica is undefined until 2,049 slots after the next snapshot that is
@@ -526,7 +527,7 @@ keeps the last and increments the double-strobe counter.
 11  Memories
 ============
 
-The eight SRAMs are listed in the table below. No memory has more requests
+The SRAMs are listed in the table below (one code memory per engine). No memory has more requests
 than ports in any cycle. Every SRAM output is captured by a register at its
 pins with no logic in between, and used one cycle later. ``A_DLY`` and
 ``B_DLY`` are tied to 1 and the BIST inputs are inactive.
