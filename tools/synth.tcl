@@ -53,7 +53,8 @@ set_dont_touch [get_cells -hierarchical u_cell]
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize -effort high
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out_dir/stages
 
 report_results                > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
