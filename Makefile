@@ -7,6 +7,7 @@ BUILD   ?= build
 
 include flow/settings.mk
 include tools/tools.mk
+include tools/equiv.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE  ?= constraints/func.sdc
@@ -15,8 +16,8 @@ SDC_FILES  = $(SDC_FILE) $(sort $(wildcard $(dir $(SDC_FILE))*.tcl)) $(SDC_HELPE
 
 HASH = python3 scripts/content_hash.py
 
-.PHONY: all synth floorplan pdn place cts route finish counts picture \
-        check_floorplan check_floorplan_bad clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish counts picture equiv ci \
+        check_flow check_flow_bad check_floorplan check_floorplan_bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,19 +30,19 @@ export DESIGN_TOP THREADS SDC_FILE SDC_HELPER RTL_FILES
 export TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS RC_FILE SITE
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS
 export SYNTH_DONT_USE RESET_PORTS
-export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO NORTH_GAP ENGINE2_DROP BANK_GAP
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO NORTH_GAP ENGINE_DROP BANK_GAP
 export IO_PLACER_H IO_PLACER_V WEST_PINS EAST_PINS SOUTH_PINS NORTH_PINS
-export SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT
-export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET
+export SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT SCAN_OUT_PORT
+export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
 export PLACE_DENSITY PLACE_SEED
 
 SYNTH_SETTINGS     = DESIGN_TOP SYNTH_DONT_USE RESET_PORTS
 FLOORPLAN_SETTINGS = DESIGN_TOP SITE DONT_USE_CELLS CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
-                     MACRO_HALO NORTH_GAP ENGINE2_DROP BANK_GAP IO_PLACER_H IO_PLACER_V \
+                     MACRO_HALO NORTH_GAP ENGINE_DROP BANK_GAP IO_PLACER_H IO_PLACER_V \
                      WEST_PINS EAST_PINS SOUTH_PINS NORTH_PINS \
                      SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT
-PDN_SETTINGS       = RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET \
+PDN_SETTINGS       = RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH \
                      MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
 PLACE_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      PLACE_DENSITY PLACE_SEED
@@ -109,6 +110,32 @@ cts route finish:
 # ----------------------------------------------------------------------------
 
 PLACED_DEF = $(BUILD)/place/$(DESIGN_TOP).def
+FLOW_CASES = $(sort $(wildcard tests/cases/flow_*))
+CHECK_LOG  = $(BUILD)/place/check_flow.txt
+
+check_flow: $(PLACED_DEF)
+	@CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$(SDC_FILE) CHECK_CHANGES= \
+	  $(PNR_RUN) flow/check_flow.tcl > $(CHECK_LOG) 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  |^Error|passed, ' $(CHECK_LOG); exit $$status
+
+# Each bad case names the check that must refuse it in a line '# expect:'.
+# A case in SDC replaces the constraints, any other is applied to the layout.
+check_flow_bad: $(PLACED_DEF)
+	@test -n "$(FLOW_CASES)" || (echo "no bad cases in tests/cases"; exit 1)
+	@mkdir -p $(BUILD)/check_flow_bad
+	@for bad in $(FLOW_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
+	  log=$(BUILD)/check_flow_bad/$$(basename $$bad).txt; \
+	  sdc=$(SDC_FILE); changes=$$bad; \
+	  case $$bad in *.sdc) sdc=$$bad; changes= ;; esac; \
+	  if CHECK_DEF=$(PLACED_DEF) CHECK_SDC=$$sdc CHECK_CHANGES=$$changes \
+	      $(PNR_RUN) flow/check_flow.tcl > $$log 2>&1; then \
+	    echo "check_flow passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " $$log; then \
+	    echo "check_flow did not refuse $$bad on '$$check': $$log"; exit 1; \
+	  fi; \
+	  echo "check_flow refused $$bad on $$check, as it must"; \
+	done
 
 check_floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
@@ -123,9 +150,62 @@ check_floorplan_bad:
 	  echo "check_floorplan refused the bad floorplan, as it must"; \
 	fi
 
+# A small picture for the README and a large one for the run record.
 picture: $(PLACED_DEF)
-	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place.png $(PICTURE_RUN) flow/picture.tcl \
+	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/place/picture_log.txt 2>&1 || (tail -20 $(BUILD)/place/picture_log.txt; exit 1)
+	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place_large.png IMAGE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl \
+	  >> $(BUILD)/place/picture_log.txt 2>&1 || (tail -20 $(BUILD)/place/picture_log.txt; exit 1)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR       = $(BUILD)/equiv
+EQUIV_NETLIST   = $(EQUIV_DIR)/$(DESIGN_TOP).v
+EQUIV_REF       = $(EQUIV_DIR)/reference.v
+
+$(EQUIV_NETLIST): $(PLACED_DEF) flow/netlist.tcl
+	@mkdir -p $(EQUIV_DIR)
+	@STAGE_IN_DB=$(BUILD)/place/$(DESIGN_TOP).odb NETLIST_OUT=$@ \
+	  $(PNR_RUN) flow/netlist.tcl > $(EQUIV_DIR)/netlist_log.txt 2>&1 || \
+	  (tail -20 $(EQUIV_DIR)/netlist_log.txt; exit 1)
+
+$(EQUIV_REF): $(RTL_FILES) design.json
+	@mkdir -p $(EQUIV_DIR)
+	@$(call EQUIV_REFERENCE,$@,$(EQUIV_DIR)/reference_findings.txt) \
+	  > $(EQUIV_DIR)/reference_log.txt 2>&1 || (tail -20 $(EQUIV_DIR)/reference_log.txt; exit 1)
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_TEMPLATE) FORCE
+	@mkdir -p $(EQUIV_DIR)
+	@$(call EQUIV_JOB,$@,equiv/reference.v,equiv/$(DESIGN_TOP).v,synth/stages,equiv/report.json,equiv/log.txt)
+
+# The netlist, reference and job lie one folder below the build folder.
+equiv: $(NETLIST) $(EQUIV_NETLIST) $(EQUIV_REF) $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: $(EQUIV_DIR)/run.txt"
+	@($(call EQUIV_RUN,equiv/job.yaml)) > $(EQUIV_DIR)/run.txt 2>&1; status=$$?; \
+	  grep -E 'Verdict' $(EQUIV_DIR)/run.txt || tail -5 $(EQUIV_DIR)/run.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_OUT = $(BUILD)/ci
+
+# Each step stops the target when it fails.
+ci:
+	signoff lock
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out $(CI_OUT)/function \
+	  -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) check_flow
+	$(MAKE) equiv
+	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(CI_OUT)/early \
+	  -j $(THREADS)
+	$(MAKE) check_floorplan
+	$(MAKE) check_flow_bad
+	$(MAKE) check_floorplan_bad
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIV_DIR) \
+	  $(BUILD)/check_flow_bad

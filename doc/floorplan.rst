@@ -15,37 +15,19 @@ The outline is sized for 53% utilization of the placed design, counted as the
 area of the cells and memories over the core area, without filler. The clock
 tree, timing repair and hold buffers then take it to about 55.5%.
 
-The plan's first estimate is derived in the table below.
+The outline is derived in the table below from a placement of the netlist
+with two engines, made in a trial core of the same size.
 
 ==============================================  ==============
 Item                                            Value
 ==============================================  ==============
-Cells after scan insertion                      31,000
-Mean cell area                                  25 um2
-Cell area                                       775,000 um2
-Tree, repair and hold padding (20%)             155,000 um2
-Memory area (section 2)                         1,002,688 um2
-Core area at 53%                                3.647 mm2
-Core at 1.6:1                                   2,416 x 1,510 um
-First core                                      2,430 x 1,520 um
-==============================================  ==============
-
-The first placement of the whole RTL came out at 60.5% in that core. The
-netlist has 40,164 cells, 14,362 of them flops, where the plan counted on
-31,000 cells in all, and scan and placement repair raise the cell area to
-1,229,800 um2. The outline was sized again from that placement, as the table
-below shows.
-
-==============================================  ==============
-Item                                            Value
-==============================================  ==============
-Placed cell area, first placement               1,229,800 um2
-Memory area                                     1,002,688 um2
-Core area at 53%                                4.212 mm2
-Core at 1.6:1                                   2,596 x 1,623 um
-Core as set (``CORE_WIDTH``, ``CORE_HEIGHT``)   2,600 x 1,625 um
-Core after snapping to sites and rows           2,599.68 x 1,621.62 um
-Die (core margins 10.08 um and 11.34 um)        2,619.84 x 1,644.30 um
+Placed cell area, scan flops and repair         1,147,829 um2
+Memory area (section 2)                         852,586 um2
+Core area at 53%                                3.774 mm2
+Core at 1.6:1                                   2,457 x 1,536 um
+Core as set (``CORE_WIDTH``, ``CORE_HEIGHT``)   2,460 x 1,540 um
+Core after snapping to sites and rows           2,460.00 x 1,538.46 um
+Die (core margins 10.08 um and 11.34 um)        2,480.16 x 1,561.14 um
 ==============================================  ==============
 
 The core edges lie on the 0.48 um site grid and the 3.78 um row grid, so the
@@ -61,14 +43,14 @@ of the three macros lie on the edge that is south in R0. Signals cross the
 memories on Metal5 and TopMetal1 only, since the macros block Metal1 to
 Metal4.
 
-The macros are listed in the table below.
+The macros of the block with two engines are listed in the table below.
 
 ================================  ========  ===========  ==========
 Macro                             Count     Size (um)    Area (um2)
 ================================  ========  ===========  ==========
 RM_IHPSG13_2P_512x32_c2_bm_bist   2         685.49 x     301,300
                                             219.77
-RM_IHPSG13_1P_512x64_c2_bm_bist   4         784.48 x     600,410
+RM_IHPSG13_1P_512x64_c2_bm_bist   3         784.48 x     450,307
                                             191.34
 RM_IHPSG13_1P_64x64_c2_bm_bist    2         784.48 x     100,978
                                             64.36
@@ -83,25 +65,31 @@ macro sizes.
 Instance                           Orient  Pins face  Lower left (um)     Place
 =================================  ======  =========  ==================  =================
 u_track_code/u_code_ram            MX      north      0, 0                south edge, west
-u_ingest/u_delay_ram0              MX      north      1,188.48, 0         south edge
-u_ingest/u_delay_ram1              MX      north      1,913.76, 0         south edge, east
-g_engine[0].u_engine/u_code_ram    R0      south      0, 1,428.84         north edge, west
-g_engine[1].u_engine/u_code_ram    R0      south      1,004.16, 1,428.84  north edge
-g_engine[2].u_engine/u_code_ram    R0      south      1,814.88, 1,099.98  east half, inside
-u_ring/u_bank0                     MX      north      907.20, 812.70      centre, upper
-u_ring/u_bank1                     R0      south      907.20, 740.88      centre, lower
+u_ingest/u_delay_ram0              MX      north      1,048.32, 0         south edge
+u_ingest/u_delay_ram1              MX      north      1,774.08, 0         south edge, east
+g_engine[0].u_engine/u_code_ram    R0      south      0, 1,345.68         north edge, west
+g_engine[1].u_engine/u_code_ram    R0      south      1,004.16, 1,345.68  north edge
+u_ring/u_bank0                     MX      north      837.60, 786.24      centre, upper
+u_ring/u_bank1                     R0      south      837.60, 680.40      centre, lower
 =================================  ======  =========  ==================  =================
 
-The two delay-line memories are 40 um apart and flush with the east edge.
-Engine 2's code memory is 330 um (``ENGINE2_DROP``) below the north edge, so
-that its engine, the combiner and the DAC port lie between it and the delay
-line, next to the DAC pins. The parameter banks stand back to back, 10 um
-apart (``BANK_GAP``) before the snap to the rows, which leaves 7.46 um, with
-their pins facing the engines above and the tracking logic below.
+The two delay-line memories are 40.27 um apart and flush with the east edge.
+The east third of the core north of the delay line holds no memory, so the
+engines' outputs, the combiner and the DAC port are placed there, next to the
+DAC pins. The parameter banks stand back to back, at least 40 um apart
+(``BANK_GAP``), with their pins facing the engines above and the tracking
+logic below.
 
-Every memory has a halo of 20 um (``MACRO_HALO``), written to the database,
-and the rows are cut around each memory and its halo, so that no cell is
-placed there.
+The floorplan serves 2 to 4 engines. The code memories of engines 2 and 3
+stand flush with the east edge, 330 um (``ENGINE_DROP``) and 660 um lower
+than the north row, and the DAC pins then stay south of them. The core is
+sized again for such a netlist, which also widens the channel between the
+banks and engine 3's memory (14 um in the present core).
+
+Every memory has a halo of 20 um (``MACRO_HALO``) on every side, written to
+the database, and the rows are cut around each memory and its halo, so that
+no cell is placed there. The bank gap is two halos wide, so that neither bank
+stands in the other's halo.
 
 3  Pins
 =======
@@ -112,14 +100,14 @@ is measured from the memories' places, inside their halos.
 ======  ==============================================  ======================  =======
 Edge    Ports                                           Span (um, die)          Layer
 ======  ==============================================  ======================  =======
-South   ``clk_main rst_main_n sample_sync test_mode``   814.56 to 1,178.56      Metal2
+South   ``clk_main rst_main_n sample_sync test_mode``   814.56 to 1,038.40      Metal2
         ``scan_en scan_in scan_out``
 North   ``clk_ring rst_ring_n ring_in_* ring_out_*``    814.56 to 994.24        Metal2
-West    ``replay_data replay_valid``                    222.68 to 1,420.18      Metal3
-East    ``dac_data dac_valid``                          251.11 to 1,091.32      Metal3
+West    ``replay_data replay_valid``                    222.68 to 1,337.02      Metal3
+East    ``dac_data dac_valid``                          251.11 to 1,529.80      Metal3
 ======  ==============================================  ======================  =======
 
-The south span is the 404 um gap between the tracking code memory and the
+The south span is the 244 um gap between the tracking code memory and the
 delay line. It also holds the root of the main clock tree. The north span is
 the 220 um gap (``NORTH_GAP``) between the code memories of engines 0 and 1,
 where the ring front end is placed.
@@ -127,10 +115,11 @@ where the ring front end is placed.
 4  Power grid
 =============
 
-The core grid consists of Metal1 rails along the rows and TopMetal1 straps,
-which are the block's supply pins. TopMetal2 belongs to the chip grid and is
-not used by the block. The rails join the straps through stacked vias at
-every crossing.
+The core grid consists of Metal1 rails along the rows, Metal5 straps across
+the core and TopMetal1 straps, which are the block's supply pins. TopMetal2
+belongs to the chip grid and is not used by the block. The rails join the
+TopMetal1 straps through stacked vias at every crossing, and the Metal5 straps
+join them above.
 
 The grid layers are given in the table below.
 
@@ -138,10 +127,22 @@ The grid layers are given in the table below.
 Layer         Direction   Width      Pitch         Use
 ============  ==========  =========  ============  ==================================
 Metal1        horizontal  0.44 um    rows          cell rails
+Metal5        horizontal  2.0 um     75.6 um       core straps, VDD and VSS 37.8 um
+                                                   apart, midway between two rails
 Metal5        horizontal  4.0 um     30 um         memory straps, in memory grids
 TopMetal1     vertical    4.0 um     75.6 um       block supply pins, VDD and VSS
                                                    37.8 um apart, offset 13.6 um
 ============  ==========  =========  ============  ==================================
+
+Each core strap runs along the middle of a row, 39.69 um above the core's
+lower edge and every 37.8 um (ten rows) above that. A strap that lies over a
+rail cuts the stacked vias from that rail to TopMetal1, and the grid tool
+then finds the rail unconnected. With the straps centred on row boundaries
+every strap covered a VSS rail, and the grid tool stopped with PDN-0179
+after it failed to repair a 15.6 um channel around each strap. Half the
+pitch must therefore be a whole number of rows, and the grid script refuses
+any other pitch. The core straps stop about 1 um short of each memory, where
+the memory grid takes over.
 
 The memories' supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``) run upright on
 Metal4. Most ``VDD!`` bars cover only the periphery next to the pin edge, the
@@ -163,8 +164,7 @@ RM_IHPSG13_1P_64x64_c2_bm_bist   0 to 38.8           45.5 to 64.4
 In a parameter bank the array band is 18.9 um high, and one pair at a 14.9 um
 pitch fits it. The Metal5 straps join the Metal4 bars below and the TopMetal1
 straps above. ``VDDARRAY!`` is tied to VDD. The memory grids keep a halo of
-1 um, because a grid's halo removes a neighbour's straps inside it, and the
-two banks stand closer together than the 20 um placement halo.
+1 um, because a grid's halo removes a neighbour's straps inside it.
 
 The static drop must stay within 2.5% of the supply.
 
@@ -202,3 +202,49 @@ pin_edges           every signal pin on its edge of section 3
 routing_layers      signal layers within Metal1 to TopMetal1, up to TopMetal1
 pin_layers          no pin or track above TopMetal1, supply pins on TopMetal1
 ==================  ============================================================
+
+The flow check (``make check_flow``) reads the placed DEF, the libraries and
+the functional constraints in the router's own session, and holds them to
+the rules in the table below. Every rule is checked on every run, and any
+fault, warning or stop fails the target.
+
+==================  ============================================================
+Check               Rule
+==================  ============================================================
+sdc_read            the constraints read without a warning, so no query of
+                    theirs matches nothing
+constrained         ``check_setup`` finds no unconstrained endpoint, no output
+                    without a delay, no unclocked register, no register on two
+                    clocks, no loop and no unconnected generated clock
+placement           ``check_placement`` finds no fault
+macro_orient        every memory in R0 or MX
+macro_inside        every memory inside the core
+macro_grid          every memory on the site and row grid and the
+                    manufacturing grid
+macro_halo          every memory has a halo in the database
+macro_overlap       no two memories overlap
+keep_out            no memory and no cell inside another memory's halo
+supply_pins         every supply pin of every instance on a net of its kind
+power_grid_VDD      ``check_power_grid`` finds every shape of VDD joined to the
+                    block's supply pins
+power_grid_VSS      the same for VSS
+==================  ============================================================
+
+The bad cases in ``tests/cases/flow_*`` each break one rule, and each names
+the check that must refuse it in a line ``# expect:``. A case in SDC replaces
+the functional constraints, and a script changes the placed layout before
+the checks. ``make check_flow_bad`` fails unless every case is refused by its
+named check. The cases are given in the table below.
+
+============================  ==============  ==================================
+Case                          Check           Fault
+============================  ==============  ==================================
+flow_unconstrained.sdc        constrained     ``dac_valid`` without output delay
+flow_unmatched.sdc            sdc_read        an exception on a missing register
+flow_macro_overlap.tcl        macro_overlap   one bank moved onto the other
+flow_macro_off_grid.tcl       macro_grid      a bank moved by half a site
+flow_macro_outside.tcl        macro_inside    a memory moved past the core edge
+flow_macro_rotated.tcl        macro_orient    a bank turned by 180 degrees
+flow_macro_in_halo.tcl        keep_out        a bank 3.68 um below the other
+flow_supply_open.tcl          supply_pins     a cell added without supply nets
+============================  ==============  ==================================

@@ -52,7 +52,7 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 # Memories
 # ----------------------------------------------------------------------------
 
-proc find_macro {master pattern} {
+proc find_macros {master pattern} {
   set found {}
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -60,6 +60,11 @@ proc find_macro {master pattern} {
       lappend found $inst
     }
   }
+  return $found
+}
+
+proc find_macro {master pattern} {
+  set found [find_macros $master $pattern]
   if {[llength $found] != 1} {
     error "floorplan: [llength $found] instances of $master match $pattern"
   }
@@ -86,11 +91,19 @@ set bank_memory  RM_IHPSG13_1P_64x64_c2_bm_bist
 set track_code [find_macro $code_memory  u_track_code/*]
 set delay0     [find_macro $delay_memory u_ingest/u_delay_ram0/*]
 set delay1     [find_macro $delay_memory u_ingest/u_delay_ram1/*]
-set engine0    [find_macro $code_memory  {g_engine\[0\]*}]
-set engine1    [find_macro $code_memory  {g_engine\[1\]*}]
-set engine2    [find_macro $code_memory  {g_engine\[2\]*}]
 set bank0      [find_macro $bank_memory  u_ring/u_bank0/*]
 set bank1      [find_macro $bank_memory  u_ring/u_bank1/*]
+
+# One code memory for each engine, in engine order.
+set engines {}
+foreach inst [find_macros $code_memory {g_engine\[*\].u_engine/*}] {
+  regexp {g_engine\\?\[(\d+)} [$inst getName] - index
+  lappend engines [list $index $inst]
+}
+set engines [lmap pair [lsort -integer -index 0 $engines] {lindex $pair 1}]
+if {[llength $engines] < 2 || [llength $engines] > 4} {
+  error "floorplan: [llength $engines] engine code memories, 2 to 4 are planned for"
+}
 
 lassign [macro_size $track_code] code_width code_height
 lassign [macro_size $delay0]     delay_width delay_height
@@ -99,22 +112,30 @@ set halo $::env(MACRO_HALO)
 
 # South edge, pins facing north: tracking code west, delay line east.
 put_macro $track_code 0 0 MX
-put_macro $delay1 [expr {$core_width - $delay_width}] 0 MX
-put_macro $delay0 [expr {$core_width - 2 * $delay_width - 2 * $halo}] 0 MX
+set delay1_x [snap [expr {$core_width - $delay_width}] $site_width]
+put_macro $delay1 $delay1_x 0 MX
+put_macro $delay0 [expr {$delay1_x - $delay_width - 2 * $halo}] 0 MX
 
-# North edge, pins facing south, with the ring pins between the two.
+# North edge, pins facing south, with the ring pins between engines 0 and 1.
 set north_y [expr {$core_height - $code_height}]
-put_macro $engine0 0 $north_y R0
-put_macro $engine1 [expr {$code_width + $::env(NORTH_GAP)}] $north_y R0
+put_macro [lindex $engines 0] 0 $north_y R0
+put_macro [lindex $engines 1] [expr {$code_width + $::env(NORTH_GAP)}] $north_y R0
 
-# Engine 2 stands inside the east half, above the combiner and DAC port.
-put_macro $engine2 [expr {$core_width - $code_width}] \
-  [expr {$north_y - $::env(ENGINE2_DROP)}] R0
+# Further engines stand in the east, one below the other, and push the DAC
+# pins south of them.
+set east_engines [lrange $engines 2 end]
+set step 1
+foreach inst $east_engines {
+  put_macro $inst [expr {$core_width - $code_width}] \
+    [expr {$north_y - $step * $::env(ENGINE_DROP)}] R0
+  incr step
+}
 
 # Parameter banks back to back in the middle, pins facing out.
 set bank_x [expr {($core_width - $bank_width) / 2}]
-put_macro $bank0 $bank_x [expr {$core_height / 2 + $::env(BANK_GAP) / 2.0}] MX
-put_macro $bank1 $bank_x [expr {$core_height / 2 - $::env(BANK_GAP) / 2.0 - $bank_height}] R0
+set bank0_y [snap [expr {$core_height / 2 + $::env(BANK_GAP) / 2.0}] $row_height]
+put_macro $bank0 $bank_x $bank0_y MX
+put_macro $bank1 $bank_x [expr {$bank0_y - $::env(BANK_GAP) - $bank_height}] R0
 
 # ----------------------------------------------------------------------------
 # Halos and rows
@@ -152,9 +173,14 @@ proc span {low high} {
 lassign [box_of $track_code] - - south_low code_top
 lassign [box_of $delay0]     south_high - - -
 lassign [box_of $delay1]     - - - delay_top
-lassign [box_of $engine0]    - engine_bottom north_low -
-lassign [box_of $engine1]    north_high - - -
-lassign [box_of $engine2]    - engine2_bottom - -
+lassign [box_of [lindex $engines 0]] - engine_bottom north_low -
+lassign [box_of [lindex $engines 1]] north_high - - -
+
+set east_top [expr {$core_y1 - $halo}]
+foreach inst $east_engines {
+  lassign [box_of $inst] - east_top - -
+  set east_top [expr {$east_top - $halo}]
+}
 
 set_io_pin_constraint -pin_names [get_ports $::env(SOUTH_PINS)] \
   -region bottom:[span [expr {$south_low + $halo}] [expr {$south_high - $halo}]]
@@ -163,7 +189,7 @@ set_io_pin_constraint -pin_names [get_ports $::env(NORTH_PINS)] \
 set_io_pin_constraint -pin_names [get_ports $::env(WEST_PINS)] \
   -region left:[span [expr {$code_top + $halo}] [expr {$engine_bottom - $halo}]]
 set_io_pin_constraint -pin_names [get_ports $::env(EAST_PINS)] \
-  -region right:[span [expr {$delay_top + $halo}] [expr {$engine2_bottom - $halo}]]
+  -region right:[span [expr {$delay_top + $halo}] $east_top]
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
 

@@ -29,7 +29,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) \
   -pitch $::env(TM1_PITCH) -offset $::env(TM1_OFFSET)
+
+# The Metal5 straps run midway between two rails. A strap over a rail cuts
+# that rail's stacked vias to TopMetal1, and the grid tool then fails to
+# repair the unconnected rails (PDN-0179). Both nets stay mid-row only if
+# half the pitch is a whole number of rows.
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set core_pitch [expr {double($::env(CORE_M5_PITCH))}]
+set rows_apart [expr {$core_pitch / 2 / $row_height}]
+if {abs($rows_apart - round($rows_apart)) > 1e-6} {
+  error "pdn: half the Metal5 pitch of $core_pitch um is not a whole number of $row_height um rows"
+}
+add_pdn_stripe -grid core -layer Metal5 -width $::env(CORE_M5_WIDTH) \
+  -pitch $core_pitch -offset [expr {$core_pitch / 2 + $row_height / 2}]
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # Memory grids

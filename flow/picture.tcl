@@ -9,4 +9,4 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 $::env(IMAGE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

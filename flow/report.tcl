@@ -19,6 +19,25 @@ foreach launch $clocks {
       -fields {slew cap fanout} -digits 3 >> $pairs
   }
 }
+
+# The worst setup path of each pair, reset recovery included.
+set worst [open $out/worst_paths.txt w]
+foreach launch $clocks {
+  foreach capture $clocks {
+    set paths [find_timing_paths -path_delay max -corner slow -from [get_clocks $launch] \
+      -to [get_clocks $capture] -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set path [lindex [lsort -real -command {apply {{one two} {
+      expr {[get_property $one slack] < [get_property $two slack] ? -1 : 1}
+    }}} $paths] 0]
+    puts $worst [format "%-9s %-9s %8.3f  %s  %s" $launch $capture [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $worst
+
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out/timing_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 

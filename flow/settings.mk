@@ -48,17 +48,19 @@ RESET_PORTS       = rst_main_n rst_ring_n
 # Floorplan
 # ----------------------------------------------------------------------------
 
-CORE_WIDTH        = 2600
-CORE_HEIGHT       = 1625
+CORE_WIDTH        = 2460
+CORE_HEIGHT       = 1540
 CORE_MARGIN       = 10
 MACRO_HALO        = 20
 
 # Space between the two north code memories for the ring pins.
 NORTH_GAP         = 220
-# Engine 2 code memory sits this far below the north edge of the core.
-ENGINE2_DROP      = 330
-# Space between the two parameter banks, which stand back to back.
-BANK_GAP          = 10
+# Code memories of engines beyond the second stand in the east, this far
+# apart below the north edge of the core.
+ENGINE_DROP       = 330
+# Space between the two parameter banks, which stand back to back. Two
+# halos, so that neither bank stands in the other's halo.
+BANK_GAP          = 40
 
 IO_PLACER_H       = Metal3
 IO_PLACER_V       = Metal2
@@ -76,6 +78,7 @@ SCAN_FLOPS        = sg13g2_dfrbp*
 SCAN_FROM         = dfrbp
 SCAN_TO           = sdfrbp
 SCAN_ENABLE_PORT  = scan_en
+SCAN_OUT_PORT     = scan_out
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -85,6 +88,10 @@ RAIL_WIDTH        = 0.44
 TM1_WIDTH         = 4.0
 TM1_PITCH         = 75.6
 TM1_OFFSET        = 13.6
+
+# Core straps on Metal5, placed midway between rails by the grid script.
+CORE_M5_WIDTH     = 2.0
+CORE_M5_PITCH     = 75.6
 
 # Straps over the memories: width, and pitch of a power and ground pair.
 MACRO_M5_WIDTH    = 4.0

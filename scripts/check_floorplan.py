@@ -24,10 +24,12 @@ MEMORIES = [
     ("u_ingest/u_delay_ram1/*",     "north", "south edge"),
     ("g_engine[[]0[]].u_engine/*",  "south", "north edge"),
     ("g_engine[[]1[]].u_engine/*",  "south", "north edge"),
-    ("g_engine[[]2[]].u_engine/*",  "south", "east half"),
     ("u_ring/u_bank0/*",            "either", "centre"),
     ("u_ring/u_bank1/*",            "either", "centre"),
 ]
+
+# Code memories of engines beyond the second, none to two of them.
+FURTHER_ENGINES = ("g_engine[[][2-9][]].u_engine/*", "south", "east half", 2)
 
 
 class Unreadable(Exception):
@@ -315,8 +317,13 @@ def check_arrangement(macros, masters, core, report):
     core_mid_x = (core[0] + core[2]) / 2
     core_mid_y = (core[1] + core[3]) / 2
     problems, banks = [], []
-    for pattern, facing, where in MEMORIES:
-        found = [c for c in macros if fnmatch.fnmatchcase(c["name"], pattern)]
+    further = [c for c in macros if fnmatch.fnmatchcase(c["name"], FURTHER_ENGINES[0])]
+    if len(further) > FURTHER_ENGINES[3]:
+        problems.append(f"{FURTHER_ENGINES[0]}: {len(further)} instances")
+    placements = [(pattern, facing, where, [c for c in macros if fnmatch.fnmatchcase(c["name"], pattern)])
+                  for pattern, facing, where in MEMORIES]
+    placements += [(c["name"], FURTHER_ENGINES[1], FURTHER_ENGINES[2], [c]) for c in further]
+    for pattern, facing, where, found in placements:
         if len(found) != 1:
             problems.append(f"{pattern}: {len(found)} instances")
             continue
