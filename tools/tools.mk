@@ -19,6 +19,10 @@ SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 PNR_TOOL      = laypnr
 PNR_RUN       = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# Commands that only the router has, wrapped in procedures for flow/.
+PNR_HOOKS     = tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
