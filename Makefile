@@ -16,7 +16,8 @@ SDC_FILES  = $(SDC_FILE) $(sort $(wildcard $(dir $(SDC_FILE))*.tcl)) $(SDC_HELPE
 
 HASH = python3 scripts/content_hash.py
 
-.PHONY: all synth floorplan pdn place cts route finish counts picture equiv ci \
+.PHONY: all synth floorplan pdn place scan_stitch cts route finish gds views handoff \
+        counts picture equiv ci \
         check_flow check_flow_bad check_floorplan check_floorplan_bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -50,7 +51,7 @@ PLACE_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 settings_of = $(foreach name,$(1),'$(name)=$($(name))')
 
 LIBRARY_VIEWS = $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(RC_FILE)
-LAYOUT_SCRIPTS = flow/setup.tcl $(SDC_FILES)
+LAYOUT_SCRIPTS = flow/setup.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,8 +103,49 @@ $(eval $(call stage_rule,place,$(BUILD)/pdn/$(DESIGN_TOP).odb,flow/report.tcl,PL
 $(BUILD)/floorplan/$(DESIGN_TOP).odb: $(BUILD)/floorplan/$(DESIGN_TOP).def
 $(BUILD)/pdn/$(DESIGN_TOP).odb: $(BUILD)/pdn/$(DESIGN_TOP).def
 
-cts route finish:
-	@echo "$@: not in the flow yet"
+# ----------------------------------------------------------------------------
+# Scan stitching, clock trees, routing and hand-off views
+# ----------------------------------------------------------------------------
+
+SHIFT_SDC_FILE  = constraints/shift.sdc
+RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS       = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+LAYER_MAP       = $(PLATFORM_DIR)/sg13g2.map
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+VIEW_CORNERS    = slow fast
+export SHIFT_SDC_FILE RCX_RULES
+MODE_SCRIPTS = flow/modes.tcl flow/layout_report.tcl $(SHIFT_SDC_FILE)
+
+$(eval $(call stage_rule,scan_stitch,$(BUILD)/place/$(DESIGN_TOP).odb,flow/report.tcl,PLACE_SETTINGS))
+$(eval $(call stage_rule,cts,$(BUILD)/scan_stitch/$(DESIGN_TOP).odb,flow/report.tcl $(MODE_SCRIPTS),PLACE_SETTINGS))
+$(eval $(call stage_rule,route,$(BUILD)/cts/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),PLACE_SETTINGS))
+$(eval $(call stage_rule,finish,$(BUILD)/route/$(DESIGN_TOP).odb,$(RCX_RULES),PLACE_SETTINGS))
+
+$(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/place/$(DESIGN_TOP).def
+$(BUILD)/scan_stitch/$(DESIGN_TOP).odb: $(BUILD)/scan_stitch/$(DESIGN_TOP).def
+$(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).def
+$(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).def
+
+define view_rule
+$(BUILD)/finish/$(DESIGN_TOP)_$(1).lib: $(BUILD)/finish/$(DESIGN_TOP).def flow/views.tcl
+	@VIEW_CORNER=$(1) FINISH_DIR=$(BUILD)/finish STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb \
+	  STAGE_OUT=$(BUILD)/finish $$(PNR_RUN) flow/views.tcl > $(BUILD)/finish/views_$(1)_log.txt 2>&1 || \
+	  (tail -30 $(BUILD)/finish/views_$(1)_log.txt; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+GDS_FILE = $(BUILD)/finish/$(DESIGN_TOP).gds
+$(GDS_FILE): $(BUILD)/finish/$(DESIGN_TOP).def flow/gds.py $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+	@DEF_FILE=$< GDS_FILE=$@ CELL_GDS='$(CELL_GDS)' MACRO_GDS='$(MACRO_GDS)' LAYER_MAP=$(LAYER_MAP) \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' python3 flow/gds.py > $(BUILD)/finish/gds_log.txt 2>&1 || \
+	  (tail -20 $(BUILD)/finish/gds_log.txt; exit 1)
+
+gds: $(GDS_FILE)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/finish/$(DESIGN_TOP)_$(corner).lib)
+
+handoff: gds views
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -208,4 +250,5 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIV_DIR) \
+	  $(BUILD)/scan_stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/finish \
 	  $(BUILD)/check_flow_bad

@@ -23,7 +23,7 @@ buffer_ports
 
 # scan_en and test_mode are held by case analysis in the functional mode,
 # yet scan_en reaches every flop and must get its buffer tree here.
-repair_design -case_ports
+repair_design_ports
 
 # ----------------------------------------------------------------------------
 # Detailed placement

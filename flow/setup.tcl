@@ -17,6 +17,9 @@ foreach lib $::env(FAST_LIBS) {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Router-specific commands, wrapped by the tool setup
+source $::env(PNR_HOOKS)
+
 # ----------------------------------------------------------------------------
 # Stage databases
 # ----------------------------------------------------------------------------

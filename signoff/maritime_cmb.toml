@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/maritime_cmb.v"
-def   = "build/place/maritime_cmb.def"
+def   = "build/finish/maritime_cmb.def"
+gds   = "build/finish/maritime_cmb.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -79,3 +80,12 @@ scheme = "other"
 from   = ["rst_main_n", "rst_ring_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the pins drive the flop resets directly and are timed as clk_main inputs"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains or tree branches; transparent only in the shift mode's low clock phase"

@@ -1,0 +1,440 @@
+# ============================================================================
+# cts.tcl : clock trees, timing repair and detailed placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/layout_report.tcl
+read_stage
+read_sdc $::env(SDC_FILE)
+setup_layers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set out   $::env(STAGE_OUT)
+
+set main_clock clk_main
+set max_fanout 8
+set tap_buffer sg13g2_buf_8
+
+# Aims at the slow corner, in ns against the mean of the main registers: the
+# divided registers a little later, the memories no more than 0.3 ns earlier
+# (0.4 ns is allowed).
+set divided_offset 0.25
+set memory_lead    0.3
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc sta_pin {iterm} {
+  get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc median {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+proc live_input {mux} {
+  set value [sta::pin_sim_logic_value [sta_pin [$mux findITerm S]]]
+  $mux findITerm [expr {$value eq "1" ? "A1" : "A0"}]
+}
+
+# ----------------------------------------------------------------------------
+# Dividers
+# ----------------------------------------------------------------------------
+
+# Each divided clock is defined on a mux whose live input comes from its
+# divider flop. Both move to the middle of the divided clock's registers.
+set dividers {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set mux     [$block findInst [get_full_name [get_cells -of_objects $source]]]
+    set divider [[driver_of [[live_input $mux] getNet]] getInst]
+    set xs {}
+    set ys {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach inst [list $mux $divider] {
+      $inst setLocation [median $xs] [median $ys]
+    }
+    dict set dividers [get_name $clock] $divider
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_design_ports
+
+# ----------------------------------------------------------------------------
+# Pins hung on the tree later
+# ----------------------------------------------------------------------------
+
+# The dividers and the shift-mode inputs of the clock muxes are taken off the
+# main clock before the tree is built, and joined to it at chosen latencies
+# afterwards.
+set main_net [[$block findBTerm $main_clock] getNet]
+set hung {}
+foreach iterm [$main_net getITerms] {
+  set inst [$iterm getInst]
+  set pin  [[$iterm getMTerm] getName]
+  if {[$inst findITerm S] ne "NULL" && $pin in {A0 A1} && $iterm ne [live_input $inst]} {
+    dict set hung $iterm test
+  }
+}
+dict for {clock divider} $dividers {
+  dict set hung [$divider findITerm CLK] divider
+}
+dict for {iterm role} $hung {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree synthesis
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $max_fanout
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Root delay
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [plain [$inst getName]]
+  }
+}
+
+proc register_times {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [clock_arrival $pin $clock slow]
+    if {$time ne "" && [get_full_name [get_cells -of_objects $pin]] ni $::macros} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+# The main registers are to be clocked 1.9 to 2.7 ns after the pin. The
+# built tree comes out shorter, and routing takes about 0.2 ns off this
+# estimate, so buffers at the root bring the earliest registers to 2.25 ns.
+set least_latency 2.25
+set root_buffers  0
+while {[tcl::mathfunc::min {*}[register_times $main_clock]] < $least_latency} {
+  if {$root_buffers == 10} {
+    error "cts: ten root buffers leave the main registers short of $least_latency ns"
+  }
+  insert_buffer -buffer_cell $tap_buffer -net [$main_net getName] \
+    -buffer_name clock_root_$root_buffers -net_name clock_root_${root_buffers}_out
+  incr root_buffers
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Taps on the main tree
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+  set cell [get_cells [plain [$inst getName]]]
+  get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [lindex $inputs 0]
+}
+
+# A tap must reach the root through buffers alone, not through a clock gate.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[single_input $inst] getNet]
+    if {[$net getBTermCount]} {
+      return 1
+    }
+    set inst [[driver_of $net] getInst]
+    if {[single_input $inst] eq "" || ![is_buffer $inst]} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Every buffer of the main tree is a tap, with its latency, place and loads.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[single_input $inst] eq "" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL" || [[single_input $inst] getNet] eq "NULL"} {
+    continue
+  }
+  set pin [sta_pin $output]
+  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne $main_clock ||
+      ![is_buffer $inst] || ![ungated $inst]} {
+    continue
+  }
+  set net [$output getNet]
+  lassign [$inst getLocation] x y
+  dict set taps [$net getName] [dict create net $net x $x y $y \
+    time [clock_arrival $pin $main_clock slow] loads [expr {[llength [$net getITerms]] - 1}]]
+}
+
+proc registers_mean {clock} {
+  mean [register_times $clock]
+}
+set main_mean [registers_mean $main_clock]
+
+set near_um    60.0
+set guess_ns   0.15
+set ns_per_um  0.00005
+set tune_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tap_count  0
+set tap_master [$db findMaster $tap_buffer]
+set hung_at    {}
+
+# Ways to hang a pin, best first for a latency wanted at the pin: straight on
+# a near tap, or behind one to three buffers of its own beside the pin.
+proc choices {iterm wanted} {
+  lassign [[$iterm getInst] getLocation] x y
+  set ranked {}
+  dict for {name tap} $::taps {
+    if {[dict get $tap loads] >= $::max_fanout} {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr {abs([dict get $tap x] - $x) + abs([dict get $tap y] - $y)}]]
+    foreach buffers {0 1 2 3} {
+      if {!$buffers && $distance > $::near_um} {
+        continue
+      }
+      set time [expr {[dict get $tap time] + $buffers * $::guess_ns}]
+      lappend ranked [list [expr {abs($time - $wanted) + $::ns_per_um * $distance}] $name $buffers]
+    }
+  }
+  if {![llength $ranked]} {
+    error "cts: no tap of the main tree has room for [plain [[$iterm getInst] getName]]"
+  }
+  lmap item [lrange [lsort -real -index 0 $ranked] 0 7] {lrange $item 1 2}
+}
+
+proc hang {iterm choice} {
+  lassign $choice name buffers
+  set net [dict get $::taps $name net]
+  dict set ::taps $name loads [expr {[dict get $::taps $name loads] + 1}]
+  lassign [[$iterm getInst] getLocation] x y
+  set added {}
+  for {set count 0} {$count < $buffers} {incr count} {
+    set buffer [odb::dbInst_create $::block $::tap_master clock_tap_$::tap_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block clock_tap_${::tap_count}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend added $buffer
+    incr ::tap_count
+  }
+  $iterm connect $net
+  dict set ::hung_at $iterm [list $name $added]
+  estimate_parasitics -placement
+}
+
+proc unhang {iterm} {
+  lassign [dict get $::hung_at $iterm] name added
+  $iterm disconnect
+  foreach buffer $added {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  dict set ::taps $name loads [expr {[dict get $::taps $name loads] - 1}]
+}
+
+# Hangs a pin on the tap that best meets an aim, which the script measures as
+# an error in ns. A first place at a guessed latency tells the latency that
+# the pin wants. The best few taps for that are then tried in turn, each
+# with every size of its own buffer, which sets the last tens of picoseconds.
+proc settle {iterm guess error_script} {
+  hang $iterm [lindex [choices $iterm $guess] 0]
+  set wanted [expr {[clock_arrival [sta_pin $iterm] $::main_clock slow] - [uplevel #0 $error_script]}]
+  unhang $iterm
+  set best ""
+  foreach choice [choices $iterm $wanted] {
+    hang $iterm $choice
+    set buffer [lindex [dict get $::hung_at $iterm] 1 end]
+    set cells [expr {$buffer eq "" ? {""} : $::tune_cells}]
+    foreach cell $cells {
+      if {$cell ne ""} {
+        $buffer swapMaster [$::db findMaster $cell]
+        estimate_parasitics -placement
+      }
+      set error [expr {abs([uplevel #0 $error_script])}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $choice $cell]
+        set best_error $error
+      }
+    }
+    unhang $iterm
+  }
+  lassign $best choice cell
+  hang $iterm $choice
+  if {$cell ne ""} {
+    [lindex [dict get $::hung_at $iterm] 1 end] swapMaster [$::db findMaster $cell]
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memories, dividers and test inputs
+# ----------------------------------------------------------------------------
+
+# The tree clocks the memories early by their own insertion delay. Those
+# that lead the registers by more than allowed get buffers in front.
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        ![get_property [sta_pin $iterm] is_register_clock]} {
+      continue
+    }
+    for {set count 0} {$count < 6} {incr count} {
+      set lead [expr {$main_mean - [clock_arrival [sta_pin $iterm] $main_clock slow]}]
+      if {$lead <= $memory_lead} {
+        break
+      }
+      set name clock_delay_$memory_buffers
+      insert_buffer -buffer_cell $tap_buffer -load_pins [sta_pin $iterm] \
+        -buffer_name $name -net_name ${name}_out
+      incr memory_buffers
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# Each divider brings its registers to a little after the main ones. In
+# shift mode the dividers are registers on the reset port's paths, which
+# sign-off holds within 1.2 ns of the mean clock arrival, so a divider leads
+# the main registers by 1.1 ns at most, and its registers come later where
+# its own tree needs more.
+set divider_lead 1.1
+proc divider_error {clock divider} {
+  set registers [registers_mean $clock]
+  set clock_pin [clock_arrival [sta_pin [$divider findITerm CLK]] $::main_clock slow]
+  set too_early [expr {$::main_mean - $::divider_lead - $clock_pin}]
+  if {$too_early > 0} {
+    return [expr {-1.0 - $too_early}]
+  }
+  set aim [expr {max($::main_mean + $::divided_offset,
+                     $registers - $clock_pin + $::main_mean - $::divider_lead)}]
+  expr {$registers - $aim}
+}
+dict for {clock divider} $dividers {
+  settle [$divider findITerm CLK] $main_mean "divider_error $clock $divider"
+}
+
+# In shift mode the trees behind the clock muxes run from their test inputs.
+# Each test input is hung where its tree keeps its functional latency, or
+# for a clock of its own, that of the main registers.
+dict for {iterm role} $hung {
+  if {$role ne "test"} {
+    continue
+  }
+  set mux   [$iterm getInst]
+  set live  [sta_pin [live_input $mux]]
+  set clock [lindex [get_property [sta_pin [$mux findITerm X]] clocks] 0]
+  set from  $main_clock
+  foreach live_clock [get_property $live clocks] {
+    set from [get_name $live_clock]
+  }
+  set aim [clock_arrival $live $from slow]
+  if {![get_property $clock is_generated]} {
+    set aim [expr {$aim + $main_mean - [registers_mean [get_name $clock]]}]
+  }
+  settle $iterm $aim "expr {\[clock_arrival \[sta_pin $iterm\] $main_clock slow\] - $aim}"
+}
+
+set taps_file [open $out/clock_taps.txt w]
+dict for {iterm role} $hung {
+  lassign [dict get $hung_at $iterm] tap added
+  puts $taps_file [format "%-8s %-50s %-30s %d %.3f" $role \
+    "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" [plain $tap] \
+    [llength $added] [clock_arrival [sta_pin $iterm] $main_clock slow]]
+}
+close $taps_file
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/modes.tcl
+estimate_parasitics -placement
+write_clock_report $out/clock_built
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set before [write_slack_report $out/slack_before_repair.txt]
+
+# Setup should keep 0.5 ns in hand for the routes to come. The repair, which
+# also trades slack for area, runs only where that is not so, and the logic
+# and its pin order stay as synthesis made them.
+set setup_margin 0.5
+if {[dict get $before worst_setup] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
+repair_timing -hold -hold_margin 0.03
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+source [file dirname [info script]]/report.tcl
+write_clock_report $out/clock_latency
+write_slack_report $out/slack.txt
+write_stage
