@@ -353,9 +353,9 @@ foreach inst [$block getInsts] {
 # Each divider brings its registers to a little after the main ones. In
 # shift mode the dividers are registers on the reset port's paths, which
 # sign-off holds within 1.2 ns of the mean clock arrival, so a divider leads
-# the main registers by 1.1 ns at most, and its registers come later where
-# its own tree needs more.
-set divider_lead 1.1
+# the main registers by 1.0 ns at most, which leaves 0.2 ns for routing, and
+# its registers come later where its own tree needs more.
+set divider_lead 1.0
 proc divider_error {clock divider} {
   set registers [registers_mean $clock]
   set clock_pin [clock_arrival [sta_pin [$divider findITerm CLK]] $::main_clock slow]

@@ -64,7 +64,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas $diode_cell -ratio_margin 10
+# A 30% margin: with 10% the sign-off check still found one SRAM address
+# net on Metal4 at a ratio of 235 against 200.
+repair_antennas $diode_cell -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $out/antenna_groute.rpt
 write_step antenna

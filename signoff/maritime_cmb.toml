@@ -9,10 +9,14 @@ design  = "design.json"
 # Files
 # ----------------------------------------------------------------------------
 
+# The build folder of the flow; make signoff passes its own.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/maritime_cmb.v"
-def   = "build/finish/maritime_cmb.def"
-gds   = "build/finish/maritime_cmb.gds"
+synth = "$build/synth/maritime_cmb.v"
+def   = "$build/finish/maritime_cmb.def"
+gds   = "$build/finish/maritime_cmb.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -89,3 +93,32 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the flop
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains or tree branches; transparent only in the shift mode's low clock phase"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cmb_correlator"
+text   = ["if (dropped_count != 16'hffff) begin"]
+reason = "the counter saturates only after 65,535 dropped dumps"
+
+[[coverage.exclude]]
+module = "cmb_correlator"
+text   = ["end else if (dump_state == DUMP_IDLE) begin"]
+reason = "an epoch mark that finds the dump armed or toggled always falls where the program already runs, so the drop branch takes it"
+
+[[coverage.exclude]]
+module = "cmb_ring_node"
+text   = ["default: begin"]
+reason = "the host state machine only takes its five encoded states"
+
+[[coverage.exclude]]
+module = "cmb_track_engine"
+text   = ["if (count != '0) begin"]
+reason = "the running window empties only when a block start comes less than 24 slots after an apply, which the specification leaves undefined (section 6.2)"
+
+[[coverage.exclude]]
+module = "cmb_regen_engine"
+text   = ["if (count != '0) begin"]
+reason = "the replica window starts from a tracking snapshot, so it empties only in the same undefined case"
