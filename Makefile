@@ -8,6 +8,7 @@ BUILD   ?= build
 include flow/settings.mk
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE  ?= constraints/func.sdc
@@ -17,8 +18,10 @@ SDC_FILES  = $(SDC_FILE) $(sort $(wildcard $(dir $(SDC_FILE))*.tcl)) $(SDC_HELPE
 HASH = python3 scripts/content_hash.py
 
 .PHONY: all synth floorplan pdn place scan_stitch cts route finish gds views handoff \
-        counts picture equiv ci \
-        check_flow check_flow_bad check_floorplan check_floorplan_bad clean FORCE
+        counts picture equiv ci signoff \
+        check_flow check_flow_bad check_floorplan check_floorplan_bad check_floorplan_routed \
+        scan_shift scan_shift_bad reset_state reset_state_bad clock_report clock_report_bad \
+        crossing_report crossing_report_bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -199,6 +202,12 @@ picture: $(PLACED_DEF)
 	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place_large.png IMAGE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl \
 	  >> $(BUILD)/place/picture_log.txt 2>&1 || (tail -20 $(BUILD)/place/picture_log.txt; exit 1)
 
+ROUTED_DEF = $(BUILD)/finish/$(DESIGN_TOP).def
+
+picture_routed: $(ROUTED_DEF)
+	DEF_FILE=$(ROUTED_DEF) IMAGE=runs/route.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
+	  > $(BUILD)/finish/picture_log.txt 2>&1 || (tail -20 $(BUILD)/finish/picture_log.txt; exit 1)
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -229,6 +238,193 @@ equiv: $(NETLIST) $(EQUIV_NETLIST) $(EQUIV_REF) $(EQUIV_DIR)/job.yaml
 	  grep -E 'Verdict' $(EQUIV_DIR)/run.txt || tail -5 $(EQUIV_DIR)/run.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Own checks of the routed block
+# ----------------------------------------------------------------------------
+
+# The inputs default to the flow's own stages. Point ROUTED_DIR and
+# STITCH_DIR at another build to check that one, with OWN_DIR apart.
+OWN_DIR        ?= $(BUILD)/own
+ROUTED_DIR     ?= $(BUILD)/finish
+STITCH_DIR     ?= $(BUILD)/scan_stitch
+ROUTED_NETLIST  = $(ROUTED_DIR)/$(DESIGN_TOP).v
+ROUTED_DEF      = $(ROUTED_DIR)/$(DESIGN_TOP).def
+ROUTED_SPEF     = $(ROUTED_DIR)/$(DESIGN_TOP).spef
+STITCH_REPORT   = $(STITCH_DIR)/scan_chains.txt
+
+CELL_MODEL_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_MODELS     = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v)
+
+SCAN_BAD_CASE   = tests/cases/scan_shift_bad.v
+RESET_BAD_CASE  = tests/cases/reset_state_bad.v
+CLOCK_BAD_CASE  = tests/cases/clock_late_leaf.tcl
+CROSS_BAD_CASE  = tests/cases/crossing_unexplained.sdc
+
+# The insertion window binds at the slow corner, where the neighbouring
+# blocks' port registers are matched. The fast corner's figures are listed.
+CLOCK_WINDOW_CORNERS = slow
+export CLOCK_WINDOW_CORNERS
+
+# The four-state run takes the synthesized netlist until a routed one exists.
+RESET_NETLIST   = $(firstword $(wildcard $(ROUTED_NETLIST)) $(NETLIST))
+RESET_KIND      = $(if $(wildcard $(ROUTED_NETLIST)),routed,synthesized)
+
+# scan_shift_run netlist, stitch report or none, folder
+scan_shift_run = rm -rf $(3) && mkdir -p $(3) && \
+  python3 scripts/scan_chains.py --netlist $(1) --models $(GATE_MODELS) \
+    $(if $(2),--stitch-report $(2)) --table $(3)/chains.txt --arguments $(3)/chains.f \
+    > $(3)/trace.txt 2>&1 && \
+  printf '%s\n' $(GATE_MODELS) $(1) tb/scan/tb_scan_shift.sv > $(3)/files.f && \
+  $(call sim_gate,$(3)/files.f,tb_scan_shift,1,$(3)/chains.f) > $(3)/sim.txt 2>&1 && \
+  grep -q '^SCAN PASS' $(3)/sim.txt
+
+# reset_state_run netlist, folder
+reset_state_run = rm -rf $(2) && mkdir -p $(2) && \
+  printf '%s\n' $(GATE_MODELS) $(1) tb/gate/tb_reset_state.sv > $(2)/files.f && \
+  $(call sim_gate,$(2)/files.f,tb_reset_state,1,) > $(2)/sim.txt 2>&1 && \
+  grep -q '^RESET STATE PASS' $(2)/sim.txt
+
+# clock_report_run corner, folder, changes
+clock_report_run = CLOCK_CORNER=$(1) CLOCK_OUT=$(2)/$(1).txt CLOCK_DEF=$(ROUTED_DEF) \
+  CLOCK_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(SDC_FILE) CLOCK_CHANGES=$(3) \
+  $(PNR_RUN) scripts/clock_report.tcl > $(2)/$(1)_log.txt 2>&1
+
+# crossing_report_run constraints, folder
+crossing_report_run = CROSSING_OUT=$(2)/crossing_report.txt CROSSING_DEF=$(ROUTED_DEF) \
+  CROSSING_SPEF=$(ROUTED_SPEF) CROSSING_SDC=$(1) \
+  $(PNR_RUN) scripts/crossing_report.tcl > $(2)/log.txt 2>&1
+
+scan_shift: $(ROUTED_DEF)
+	@$(call scan_shift_run,$(ROUTED_NETLIST),$(STITCH_REPORT),$(OWN_DIR)/scan); status=$$?; \
+	  cat $(OWN_DIR)/scan/trace.txt; tail -12 $(OWN_DIR)/scan/sim.txt 2>/dev/null; exit $$status
+
+# The bad case is a short netlist whose chains trace, so the flush must fail.
+scan_shift_bad:
+	@if $(call scan_shift_run,$(SCAN_BAD_CASE),,$(OWN_DIR)/scan_bad); then \
+	  echo "scan_shift passed $(SCAN_BAD_CASE)"; exit 1; \
+	elif ! grep -q 'SCAN FAIL' $(OWN_DIR)/scan_bad/sim.txt 2>/dev/null; then \
+	  echo "scan_shift did not refuse $(SCAN_BAD_CASE) in the flush: $(OWN_DIR)/scan_bad"; exit 1; \
+	fi; \
+	grep -E 'SCAN FAIL' $(OWN_DIR)/scan_bad/sim.txt; \
+	echo "scan_shift refused $(SCAN_BAD_CASE), as it must"
+
+reset_state:
+	@test -n "$(RESET_NETLIST)" -a -f "$(RESET_NETLIST)" || (echo "reset_state: no netlist"; exit 1)
+	@echo "reset_state: $(RESET_KIND) netlist $(RESET_NETLIST)"
+	@$(call reset_state_run,$(RESET_NETLIST),$(OWN_DIR)/reset); status=$$?; \
+	  echo "$(RESET_KIND) netlist $(RESET_NETLIST)" > $(OWN_DIR)/reset/netlist.txt; \
+	  tail -10 $(OWN_DIR)/reset/sim.txt; exit $$status
+
+reset_state_bad:
+	@if $(call reset_state_run,$(RESET_BAD_CASE),$(OWN_DIR)/reset_bad); then \
+	  echo "reset_state passed $(RESET_BAD_CASE)"; exit 1; \
+	elif ! grep -q 'RESET STATE FAIL' $(OWN_DIR)/reset_bad/sim.txt 2>/dev/null; then \
+	  echo "reset_state did not refuse $(RESET_BAD_CASE) on its outputs: $(OWN_DIR)/reset_bad"; exit 1; \
+	fi; \
+	grep -E 'RESET STATE FAIL' $(OWN_DIR)/reset_bad/sim.txt; \
+	echo "reset_state refused $(RESET_BAD_CASE), as it must"
+
+# One session for each corner.
+clock_report: $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)/clock
+	@status=0; \
+	for corner in slow fast; do \
+	  rm -f $(OWN_DIR)/clock/$$corner.txt; \
+	  $(call clock_report_run,$${corner},$(OWN_DIR)/clock,) || status=1; \
+	  if [ -s $(OWN_DIR)/clock/$$corner.txt ]; then \
+	    grep -E '^(PASS|FAIL|note) |passed, ' $(OWN_DIR)/clock/$$corner.txt; \
+	  else \
+	    tail -5 $(OWN_DIR)/clock/$${corner}_log.txt; status=1; \
+	  fi; \
+	done; \
+	cat $(OWN_DIR)/clock/slow.txt $(OWN_DIR)/clock/fast.txt > $(OWN_DIR)/clock/clock_report.txt \
+	  2>/dev/null; exit $$status
+
+# The bad case slows one leaf of clk_half; the item that it names must fail.
+clock_report_bad: $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)/clock_bad
+	@check=$$(sed -n 's/^# expect: *//p' $(CLOCK_BAD_CASE)); \
+	rm -f $(OWN_DIR)/clock_bad/slow.txt; \
+	if $(call clock_report_run,slow,$(OWN_DIR)/clock_bad,$(CLOCK_BAD_CASE)); then \
+	  echo "clock_report passed $(CLOCK_BAD_CASE)"; exit 1; \
+	elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " $(OWN_DIR)/clock_bad/slow.txt 2>/dev/null; then \
+	  echo "clock_report did not refuse $(CLOCK_BAD_CASE) on '$$check': $(OWN_DIR)/clock_bad"; exit 1; \
+	fi; \
+	grep "^FAIL  $$check " $(OWN_DIR)/clock_bad/slow.txt; \
+	echo "clock_report refused $(CLOCK_BAD_CASE) on $$check, as it must"
+
+crossing_report: $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)/crossing
+	@rm -f $(OWN_DIR)/crossing/crossing_report.txt
+	@$(call crossing_report_run,$(SDC_FILE),$(OWN_DIR)/crossing); status=$$?; \
+	  if [ -s $(OWN_DIR)/crossing/crossing_report.txt ]; then \
+	    sed -n '/^launch/,/^$$/p;/passed, /p' $(OWN_DIR)/crossing/crossing_report.txt; \
+	    grep '^FAIL' $(OWN_DIR)/crossing/crossing_report.txt; \
+	  else \
+	    tail -5 $(OWN_DIR)/crossing/log.txt; status=1; \
+	  fi; exit $$status
+
+# The bad case adds a multicycle path with no reason above it.
+crossing_report_bad: $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)/crossing_bad
+	@check=$$(sed -n 's/^# expect: *//p' $(CROSS_BAD_CASE)); \
+	rm -f $(OWN_DIR)/crossing_bad/crossing_report.txt; \
+	if $(call crossing_report_run,$(CROSS_BAD_CASE),$(OWN_DIR)/crossing_bad); then \
+	  echo "crossing_report passed $(CROSS_BAD_CASE)"; exit 1; \
+	elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " \
+	    $(OWN_DIR)/crossing_bad/crossing_report.txt 2>/dev/null; then \
+	  echo "crossing_report did not refuse $(CROSS_BAD_CASE) on '$$check': $(OWN_DIR)/crossing_bad"; \
+	  exit 1; \
+	fi; \
+	grep "^FAIL  $$check " $(OWN_DIR)/crossing_bad/crossing_report.txt; \
+	echo "crossing_report refused $(CROSS_BAD_CASE) on $$check, as it must"
+
+# The floorplan rules again on the routed layout. Filler cells are spacers
+# in the LEF and are not counted.
+check_floorplan_routed: $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.mk \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(OWN_DIR)/floorplan_routed.txt; status=$$?; \
+	  cat $(OWN_DIR)/floorplan_routed.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT    = $(BUILD)/signoff/full
+SIGNOFF_LOG    = $(BUILD)/signoff/full_log.txt
+OWN_CHECKS     = scan_shift reset_state clock_report crossing_report check_floorplan_routed
+OWN_BAD_CHECKS = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
+                 check_floorplan_bad
+EXCERPT_DIR    = runs/signoff
+
+# The layout and views are built first. Every check then runs, even after
+# one fails, and the target fails at the end if any did.
+signoff:
+	$(MAKE) gds views
+	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -o 'signoff run.*'; then \
+	  echo "another sign-off run is going on; wait for it"; exit 1; \
+	fi
+	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
+	@status=0; \
+	echo "signoff: $(SIGNOFF_LOG)"; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) \
+	  -j $(THREADS) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_LOG); \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.txt 2>&1; code=$$?; \
+	  echo "exit $$code" >> $(OWN_DIR)/$$check.txt; \
+	  test $$code -eq 0 || status=1; \
+	  echo "$$check: exit $$code"; \
+	done; \
+	python3 scripts/signoff_excerpts.py --signoff $(SIGNOFF_OUT)/report.json \
+	  --signoff-log $(SIGNOFF_LOG) --own $(OWN_DIR) --checks $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
+	  --out $(EXCERPT_DIR) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -237,7 +433,7 @@ CI_OUT = $(BUILD)/ci
 # Each step stops the target when it fails.
 ci:
 	signoff lock
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out $(CI_OUT)/function \
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function \
 	  -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) check_flow
@@ -251,4 +447,4 @@ ci:
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIV_DIR) \
 	  $(BUILD)/scan_stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/finish \
-	  $(BUILD)/check_flow_bad
+	  $(BUILD)/check_flow_bad $(OWN_DIR)

@@ -1,0 +1,275 @@
+# ============================================================================
+# clock_report.tcl : insertion delay and skew of the routed clocks
+# ============================================================================
+
+set corner $::env(CLOCK_CORNER)
+set out    $::env(CLOCK_OUT)
+set script_dir [file dirname [info script]]
+
+foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_SDC} {
+  if {![file readable $::env($name)]} {
+    error "clock_report: cannot read $name $::env($name)"
+  }
+}
+if {$corner ni {slow fast}} {
+  error "clock_report: no corner '$corner'"
+}
+
+# Insertion window of each clock's sinks in ns, and the limits on skew.
+set windows {
+  clk_main  {1.9 2.7}
+  clk_half  {1.9 3.0}
+  clk_qtr   {1.9 3.0}
+  clk_ring  {0.0 2.7}
+}
+set skew_limit      0.6
+set pair_limit      0.6
+set related_clocks  {clk_main clk_half clk_qtr}
+set window_corners  $::env(CLOCK_WINDOW_CORNERS)
+
+# Scan and reset inputs carry no functional path: scan_en holds the scan
+# inputs off and both resets are asynchronous. The lockup latches sit on the
+# chains alone.
+set idle_data_pins {SCD SCE RESET_B}
+set lockup_latches scan_lockup_*
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty -corner $corner $lib
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+read_spef $::env(CLOCK_SPEF)
+
+if {[info exists ::env(CLOCK_CHANGES)] && $::env(CLOCK_CHANGES) ne ""} {
+  source $::env(CLOCK_CHANGES)
+}
+
+source [file join $script_dir .. flow layout_report.tcl]
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+# Dividers drive the cells on which the divided clocks are defined.
+set dividers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      continue
+    }
+    foreach input [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input"] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+        lappend dividers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+}
+
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories [string map {\\ {}} [$inst getName]]
+  }
+}
+
+# latency: pin name to clock and latency; clock_pins: instance to its clock pins
+set latency {}
+set clock_pins {}
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set kind registers
+  if {$cell in $dividers} {
+    set kind dividers
+  } elseif {$cell in $memories} {
+    set kind memories
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "clock_report: $name is clocked by [llength $clocks] clocks"
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set time [clock_arrival $pin $clock $corner]
+  if {$time eq ""} {
+    error "clock_report: no rising edge of $clock at $name"
+  }
+  dict set latency $name [list $clock $time]
+  dict lappend clock_pins $cell $name
+  dict lappend sinks $clock $kind [list $time $name]
+}
+
+foreach clock [dict keys $windows] {
+  if {![dict exists $sinks $clock]} {
+    error "clock_report: no sink of $clock"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Items
+# ----------------------------------------------------------------------------
+
+set report [open $out w]
+set passed 0
+set failed 0
+
+proc item {name ok detail} {
+  set verdict [expr {$ok ? "PASS" : "FAIL"}]
+  puts $::report [format "%-4s  %-36s %s" $verdict $name $detail]
+  incr ::[expr {$ok ? "passed" : "failed"}]
+}
+
+proc extremes {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  list [lindex $sorted 0] [lindex $sorted end]
+}
+
+puts $report "Clock report, $corner corner"
+puts $report "  layout     $::env(CLOCK_DEF)"
+puts $report "  parasitics $::env(CLOCK_SPEF)"
+puts $report ""
+puts $report [format "%-9s %-10s %6s %7s %7s %7s  %s" clock sinks count min mean max window]
+
+set rows {}
+foreach clock [lsort [dict keys $sinks]] {
+  if {![dict exists $windows $clock]} {
+    error "clock_report: no window for clock $clock"
+  }
+  lassign [dict get $windows $clock] low high
+  set by_kind {}
+  foreach {kind entry} [dict get $sinks $clock] {
+    dict lappend by_kind $kind $entry
+  }
+  set all {}
+  foreach kind {registers memories dividers} {
+    if {![dict exists $by_kind $kind]} {
+      continue
+    }
+    set entries [dict get $by_kind $kind]
+    lappend all {*}$entries
+    set values [lmap entry $entries {lindex $entry 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lassign [extremes $entries] first last
+    puts $report [format "%-9s %-10s %6d %7.3f %7.3f %7.3f  %.1f to %.1f" $clock $kind \
+      [llength $entries] [lindex $first 0] $mean [lindex $last 0] $low $high]
+    lappend rows [list $clock $kind $first $last $low $high]
+  }
+  dict set all_sinks $clock $all
+}
+puts $report ""
+
+foreach row $rows {
+  lassign $row clock kind first last low high
+  set span [format "%.3f to %.3f ns, window %.1f to %.1f" [lindex $first 0] [lindex $last 0] $low $high]
+  if {$corner in $window_corners} {
+    item "insertion $clock $kind" \
+      [expr {[lindex $first 0] >= $low && [lindex $last 0] <= $high}] \
+      "$span, earliest [lindex $first 1], latest [lindex $last 1]"
+  } else {
+    puts $report [format "%-4s  %-36s %s" note "insertion $clock $kind" \
+      "[format "%.3f to %.3f ns" [lindex $first 0] [lindex $last 0]], window set at the\
+      [join $window_corners {, }] corner"]
+  }
+}
+
+foreach clock [lsort [dict keys $all_sinks]] {
+  lassign [extremes [dict get $all_sinks $clock]] first last
+  set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+  item "skew $clock" [expr {$skew <= $skew_limit}] \
+    [format "%.3f ns, limit %.1f, %s %.3f to %s %.3f" $skew $skew_limit \
+      [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0]]
+}
+
+# ----------------------------------------------------------------------------
+# Launch and capture
+# ----------------------------------------------------------------------------
+
+# The capture clock pin of a memory input shares its port letter (A_, B_).
+proc capture_pin {cell pin} {
+  set candidates [dict get $::clock_pins $cell]
+  if {[llength $candidates] == 1} {
+    return [lindex $candidates 0]
+  }
+  set port [lindex [split [get_name $pin] _] 0]
+  foreach candidate $candidates {
+    if {[lindex [split [file tail $candidate] _] 0] eq $port} {
+      return $candidate
+    }
+  }
+  error "clock_report: no clock pin of $cell captures [get_full_name $pin]"
+}
+
+# pair: launch,capture to the largest difference, its pins and the path count
+set pairs {}
+foreach pin [all_registers -data_pins] {
+  if {[get_name $pin] in $idle_data_pins} {
+    continue
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $clock_pins $cell] || [string match $lockup_latches $cell]} {
+    continue
+  }
+  set capture [capture_pin $cell $pin]
+  lassign [dict get $latency $capture] capture_clock capture_time
+  if {$capture_clock ni $related_clocks} {
+    continue
+  }
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    set launch [get_full_name $start]
+    if {![dict exists $latency $launch]} {
+      continue
+    }
+    lassign [dict get $latency $launch] launch_clock launch_time
+    if {$launch_clock ni $related_clocks} {
+      continue
+    }
+    set key $launch_clock,$capture_clock
+    set difference [expr {abs($capture_time - $launch_time)}]
+    if {![dict exists $pairs $key]} {
+      dict set pairs $key [list -1.0 {} {} 0]
+    }
+    lassign [dict get $pairs $key] worst launch_pin capture_pin count
+    incr count
+    if {$difference > $worst} {
+      set worst $difference
+      set launch_pin [list $launch $launch_time]
+      set capture_pin [list $capture $capture_time]
+    }
+    dict set pairs $key [list $worst $launch_pin $capture_pin $count]
+  }
+}
+
+foreach launch_clock $related_clocks {
+  foreach capture_clock $related_clocks {
+    set key $launch_clock,$capture_clock
+    set name "pair $launch_clock to $capture_clock"
+    if {![dict exists $pairs $key]} {
+      puts $report [format "%-4s  %-36s %s" note $name "no path"]
+      continue
+    }
+    lassign [dict get $pairs $key] worst launch_pin capture_pin count
+    item $name [expr {$worst <= $pair_limit}] \
+      [format "%.3f ns over %d register pairs, limit %.1f, %s %.3f to %s %.3f" $worst $count \
+        $pair_limit [lindex $launch_pin 0] [lindex $launch_pin 1] \
+        [lindex $capture_pin 0] [lindex $capture_pin 1]]
+  }
+}
+
+puts $report ""
+puts $report "$passed passed, $failed failed"
+close $report
+
+if {$failed} {
+  exit 1
+}
