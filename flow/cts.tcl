@@ -420,10 +420,11 @@ set before [write_slack_report $out/slack_before_repair.txt]
 
 # Setup should keep 0.5 ns in hand for the routes to come. The repair, which
 # also trades slack for area, runs only where that is not so, and the logic
-# and its pin order stay as synthesis made them.
+# and its pin order stay as synthesis made them. Gate cloning is off: it
+# once copied the clk_ring mux and left the copies' test inputs undriven.
 set setup_margin 0.5
 if {[dict get $before worst_setup] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 0.03
 

@@ -47,7 +47,7 @@ set figures [write_slack_report $out/slack_groute.txt]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {[dict get $figures setup]} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning
 }
 if {[dict get $figures hold]} {
   repair_timing -hold -hold_margin 0.03
