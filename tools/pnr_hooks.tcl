@@ -7,3 +7,9 @@
 proc repair_design_ports {} {
   repair_design -case_ports
 }
+
+# Clock trees without copies of the gates in the clock network: a copied
+# clock mux kept its clock input but lost its test input.
+proc build_clock_trees {args} {
+  clock_tree_synthesis -no_gate_clones {*}$args
+}
