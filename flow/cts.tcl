@@ -113,7 +113,7 @@ dict for {iterm role} $hung {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $max_fanout
+build_clock_trees -sink_clustering_size $max_fanout
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
