@@ -340,7 +340,9 @@ clock_report: $(ROUTED_DEF)
 	  fi; \
 	done; \
 	cat $(OWN_DIR)/clock/slow.txt $(OWN_DIR)/clock/fast.txt > $(OWN_DIR)/clock/clock_report.txt \
-	  2>/dev/null; exit $$status
+	  2>/dev/null; \
+	echo "clock_report: slow $$(tail -1 $(OWN_DIR)/clock/slow.txt 2>/dev/null)," \
+	  "fast $$(tail -1 $(OWN_DIR)/clock/fast.txt 2>/dev/null)"; exit $$status
 
 # The bad case slows one leaf of clk_half; the item that it names must fail.
 clock_report_bad: $(ROUTED_DEF)
