@@ -29,16 +29,16 @@ R1    high      A misaligned ``sample_sync`` in phase 1     Re-phase by stretchi
                 skipped, eight channels and two             the dividers, the epoch starts on the new
                 satellites missed an NCO update and the     grid. Pipelines carry their phase.
                 latency grew to 2,058.
-R2    high      After reset every engine's clock gate was   Parameters, enables, code memory and its    bench run ``host``
+R2    high      After reset every engine's clock gate was   Parameters, enables, code memory and its    bench run ``code``
                 closed, so the commit that enables a        port run on the free clock; windows free
                 channel and any code write found no clock.  the port for host accesses with a bounded
                 With four channels enabled the code port    wait.
                 was busy in every cycle.
-R3    high      Tracked satellites changed after the        Changes only at block starts, host values   bench run ``commit``
+R3    high      Tracked satellites changed after the        Changes only at block starts, host values   bench run ``tracking``
                 block-0 snapshot, so regeneration replayed  first; snapshots hold the values entering
                 about 1,010 samples with old values; the    the NCOs plus base, length, enable and
                 estimator overwrote a new aid.              amplitude; three words per channel slot.
-R4    medium    The copy reads one word a cycle, so no      Stage each slot's words and apply them at   bench run ``commit``
+R4    medium    The copy reads one word a cycle, so no      Stage each slot's words and apply them at   bench run ``code``
                 channel could take its new set at once;     slot k + 2; copy each word into the other
                 the standby bank held values from two       bank; host writes wait for the copy.
                 commits back.
@@ -49,7 +49,7 @@ R5    medium    Dump registers enabled in phase 0 left      Dump registers chang
 R6    high      Divider flops on an early tap lay outside   Each divider on a main leaf at about        clock report on the routed
                 the insertion window and 1.95 ns from the   2.05 ns inside its domain, no gate in the   database
                 ``sample_sync`` register.                   divided trees.
-R7    medium    An asynchronous copy of ``rst_ring_n``      Cross-side reset indications are            bench run ``reset_ring``
+R7    medium    An asynchronous copy of ``rst_ring_n``      Cross-side reset indications are            bench run ``ring_reset``
                 cleared the request registers inside an     synchronized and clear only handshake
                 SRAM write's setup window.                  state, after an issued access completes.
 R8    medium    A ``sample_sync`` under 1,024 slots after   Fixed program length; dumps held while it   bench run ``estimator``
@@ -71,20 +71,20 @@ The cases of the second review are given in the table below.
 ====  ========  ==========================================  ==========================================  ==============================
 No.   Severity  Failing case                                Fix                                         Covered by
 ====  ========  ==========================================  ==========================================  ==============================
-C1    high      A commit that changes only synthetic        An update flag per channel slot, set by a   bench run ``commit``
+C1    high      A commit that changes only synthetic        An update flag per channel slot, set by a   bench run ``tracking``
                 channel 0 also reapplied the stale aiding   host write to the standby bank; only
                 values of every tracked satellite.          flagged slots apply.
-C2    medium    A second ring write arriving while the      A one-frame request buffer; the 40-cycle    bench run ``host``
+C2    medium    A second ring write arriving while the      A one-frame request buffer; the 40-cycle    bench run ``ring``
                 first waits for the commit copy was lost.   forwarding delay covers a read queued
                                                             behind a blocked write.
-C3    medium    A reset of the ring side alone could look   Toggles delayed two cycles past the reset   bench run ``reset_ring``
+C3    medium    A reset of the ring side alone could look   Toggles delayed two cycles past the reset   bench run ``ring_reset``
                 like a new request and write a memory.      indication and ignored while it is active;
                                                             crossing data registers unreset; minimum
                                                             reset lengths stated.
-C4    medium    A gated engine kept adding its last sum     The gate stays open until zero sums have    bench run ``saturation``
+C4    medium    A gated engine kept adding its last sum     The gate stays open until zero sums have    bench run ``code``
                 after its channels were disabled.           passed the pipeline and output register.
 C5    medium    Re-phasing lost one engine result and       Every sample pipeline holds in idle         bench run ``rephase``
                 repeated another.                           cycles, SRAM captures included.
-C6    medium    The host could overwrite a code that        Rule in the specification and a regen       bench run ``commit``
+C6    medium    The host could overwrite a code that        Rule in the specification and a regen       bench run ``tracking``
                 regeneration still needed.                  pending status bit.
 ====  ========  ==========================================  ==========================================  ==============================

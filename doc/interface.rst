@@ -74,18 +74,18 @@ Byte  Content
 The commands are given in the table below. Bits of an address that a command
 does not use must be 0.
 
-======  ==================  ==============================  ==================================
-Opcode  Command             Address                         Data
-======  ==================  ==============================  ==================================
-0       write bank word     word 0 to 63 of standby bank    word to write
-1       write code word     bits 12:9 memory, 8:0 word      word to write
-2       arm commit          0                               ignored, returned unchanged
-3       read bank word      word 0 to 63 of standby bank    returns the word
-4       read code word      bits 12:9 memory, 8:0 word      returns the word
-5       read status         0 or 1                          returns the status word
-6       write host register 0 or 1                          register value
-7       read host register  0 or 1                          returns the register
-======  ==================  ==============================  ==================================
+======  ===================  ==============================  ==================================
+Opcode  Command              Address                         Data
+======  ===================  ==============================  ==================================
+0       write bank word      word 0 to 63 of standby bank    word to write
+1       write code word      bits 12:9 memory, 8:0 word      word to write
+2       arm commit           0                               ignored, returned unchanged
+3       read bank word       word 0 to 63 of standby bank    returns the word
+4       read code word       bits 12:9 memory, 8:0 word      returns the word
+5       read status          0 or 1                          returns the status word
+6       write host register  0 or 1                          register value
+7       read host register   0 or 1                          returns the register
+======  ===================  ==============================  ==================================
 
 The code memory number is the engine index for synthetic engines (0 to
 ``SYNTH_ENGINES`` - 1) and 8 for the tracking code memory. A code command to
@@ -117,7 +117,7 @@ two arms before an epoch mark                 one commit
 host code write and a channel fetch           order free; the host must keep to the rule of the
 of one word                                   specification, sections 5.2 and 6.3
 host register write and its use               takes effect within 4 slots of the request
-host request arriving during ``rst_main_n``  answered not ready, not executed
+host request during ``rst_main_n``           answered not ready, not executed
 host request accepted, then ``rst_main_n``    dropped; answered with the response bit set,
                                               not-ready clear and the data bytes unchanged
 host request and ``rst_ring_n``               a request already issued completes on the main side;

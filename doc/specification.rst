@@ -39,16 +39,16 @@ The block has two clock pins. The divided clocks are made by divider flops on
 
 The clocks are listed in the table below.
 
-=========  ===================  ===========  ===============  ================================
-Clock      Source               Period (ns)  Setup uncert.    Contents
-=========  ===================  ===========  ===============  ================================
-clk_main   pin ``clk_main``     8.510        0.256            ingest, engines, tracking,
-                                                              correlators, regeneration,
-                                                              ring back end, DAC port
-clk_half   divider, divide by 2 17.020       0.511            loop estimator
-clk_qtr    divider, divide by 4 34.040       1.022            combiner
-clk_ring   pin ``clk_ring``     50.0         1.5              ring front end
-=========  ===================  ===========  ===============  ================================
+=========  ====================  ===========  ===============  ================================
+Clock      Source                Period (ns)  Setup uncert.    Contents
+=========  ====================  ===========  ===============  ================================
+clk_main   pin ``clk_main``      8.510        0.256            ingest, engines, tracking,
+                                                               correlators, regeneration,
+                                                               ring back end, DAC port
+clk_half   divider, divide by 2  17.020       0.511            loop estimator
+clk_qtr    divider, divide by 4  34.040       1.022            combiner
+clk_ring   pin ``clk_ring``      50.0         1.5              ring front end
+=========  ====================  ===========  ===============  ================================
 
 Hold uncertainty is 0.05 ns on every clock. ``clk_half`` and ``clk_qtr`` are
 generated clocks of ``clk_main`` with aligned rising edges. The three are
