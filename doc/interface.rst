@@ -117,7 +117,7 @@ two arms before an epoch mark                 one commit
 host code write and a channel fetch           order free; the host must keep to the rule of the
 of one word                                   specification, sections 5.2 and 6.3
 host register write and its use               takes effect within 4 slots of the request
-host request during ``rst_main_n``           answered not ready, not executed
+host request during ``rst_main_n``            answered not ready, not executed
 host request accepted, then ``rst_main_n``    dropped; answered with the response bit set,
                                               not-ready clear and the data bytes unchanged
 host request and ``rst_ring_n``               a request already issued completes on the main side;
