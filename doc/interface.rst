@@ -129,18 +129,18 @@ host request and ``rst_ring_n``               a request already issued completes
 
 The host registers are given in the table below.
 
-=======  ======  =====  =============  ============================================
-Address  Bits    Reset  Name           Function
-=======  ======  =====  =============  ============================================
-0        11:0    1024   gain           combiner gain *G*, unsigned
+=======  ======  =====  ===============  ============================================
+Address  Bits    Reset  Name             Function
+=======  ======  =====  ===============  ============================================
+0        11:0    1024   gain             combiner gain *G*, unsigned
 0        63:12   0      reserved
-1        17:0    0      carrier gain   Kc, two's complement
-1        35:18   0      code gain      Kk, two's complement
-1        52:36   0      amplitude gain Ka, unsigned; 0 keeps the host amplitude
+1        17:0    0      carrier gain     Kc, two's complement
+1        35:18   0      code gain        Kk, two's complement
+1        52:36   0      amplitude gain   Ka, unsigned; 0 keeps the host amplitude
 1        53      0      reserved
-1        57:54   0      dump shift     S
+1        57:54   0      dump shift       S
 1        63:58   0      reserved
-=======  ======  =====  =============  ============================================
+=======  ======  =====  ===============  ============================================
 
 Reserved bits of the host registers are not stored and read as 0.
 
