@@ -569,3 +569,11 @@ ring request (clk_ring)         back end (clk_main)         toggle through a two
 back end response (clk_main)    front end (clk_ring)        toggle through a two-flop synchronizer,
                                                             data held
 ==============================  ==========================  ==========================================
+
+13  RTL freeze
+==============
+
+The RTL is frozen as of commit a917251, after the first routed pass and
+its whole sign-off run. From then on an RTL change needs a reason from a
+sign-off or layout report, a review finding or a failing test, and each such
+change is recorded in runs/ with its cause.

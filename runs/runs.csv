@@ -3,3 +3,7 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 01b,full,2430x1520,place,0.880,0.000,-0.244,-,-,49166,1229800,60.47,-
 01c,full,2600x1625,place,0.851,0.000,-0.216,-,-,51102,1267226,53.84,3.18
 03,full,2460x1540,place,0.763,0.000,-0.210,0.099,-,45155,1136660,52.56,1.15
+04,full,2460x1540,route,0.969,0.000,0.062,0,0,48406,1189506,53.96,-
+05,full,2460x1540,route,1.063,0.000,-0.054,0,0,47898,1187610,53.91,-
+06,full,2460x1540,route,0.979,0.000,0.050,0,0,48338,1190597,53.99,-
+07,full,2460x1540,route,0.966,0.000,-0.019,0,0,48387,1191776,54.02,0.07
