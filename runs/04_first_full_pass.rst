@@ -104,5 +104,22 @@ passed on run 05.
 6  Run 07
 =========
 
-See runs/signoff.csv and the README for the figures of the run that the
-README quotes.
+Run 06 again with the tree builder told to keep gates single (its own
+option, wrapped in tools/). The whole sign-off, run with ``--record``, gave::
+
+  SIGNOFF OPEN maritime_cmb (not signed off): 28 passed; open: mutants
+
+Setup slack is +0.930 ns and hold slack +0.052 ns over both modes and all
+corners, DRC, LVS, antenna and routing are clean, and the static drop is
+0.07% with ideal supplies on every TopMetal1 pin. runs/signoff/ holds
+excerpts of this run and of the project's own checks on the same layout.
+The project's clock report failed three slow-corner items, all from the
+divider flops at 1.24 to 1.39 ns (window 1.9 to 2.7 ns): ``clk_main``
+insertion of the dividers, ``clk_main`` skew 1.15 ns, and the same-clock
+launch-capture pair into the dividers 0.96 ns. Every cross-clock pair is
+within 0.38 ns. The dividers lead by about 1 ns because their own trees take
+about 1.2 ns from the divider clock pin; placing them at the planned 2.05 ns
+needs shorter divided trees, which is the next layout work.
+
+The hold column of runs/runs.csv is the flow's own report, which adds a
+0.1 ns margin into the SRAMs; sign-off holds to the constraints' 0.05 ns.
