@@ -248,3 +248,22 @@ flow_macro_rotated.tcl        macro_orient    a bank turned by 180 degrees
 flow_macro_in_halo.tcl        keep_out        a bank 3.68 um below the other
 flow_supply_open.tcl          supply_pins     a cell added without supply nets
 ============================  ==============  ==================================
+
+7  Outline proposed at RTL freeze
+=================================
+
+The first routed pass (run 07) has 1,199,170 um2 of cells, without filler,
+and 852,586 um2 of memories. The outline proposed at RTL freeze keeps that
+area at 53% and 1.6:1, as the table below derives.
+
+==============================================  ==============
+Item                                            Value
+==============================================  ==============
+Cells and memories, routed                      2,051,756 um2
+Core area at 53%                                3.871 mm2
+Core at 1.6:1                                   2,488.77 x 1,555.48 um
+Core on the site and row grid                   2,488.80 x 1,557.36 um
+Utilization in that core                        52.94%
+Die (core margins 10.08 um and 11.34 um)        2,508.96 x 1,580.04 um
+Die area                                        3,964,257 um2
+==============================================  ==============
