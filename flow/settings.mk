@@ -48,8 +48,8 @@ RESET_PORTS       = rst_main_n rst_ring_n
 # Floorplan
 # ----------------------------------------------------------------------------
 
-CORE_WIDTH        = 2460
-CORE_HEIGHT       = 1540
+CORE_WIDTH        = 2488.80
+CORE_HEIGHT       = 1557.36
 CORE_MARGIN       = 10
 MACRO_HALO        = 20
 
