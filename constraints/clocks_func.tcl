@@ -11,15 +11,14 @@ set ring_period 50.0
 
 create_clock -name clk_main -period $main_period [get_ports clk_main]
 
-# Declared on the shift-mode clock mux output rather than on the divider flop
-# u_clocking/half_divider, because a generated clock on a register output
-# stops the clock tree builder. Rising edges align with clk_main.
+# The divided clocks are clk_main pulses that the sequencer's clock gates
+# pass on the first edge of every second or fourth cycle, so each rising
+# edge is a clk_main rising edge and each pulse lasts one clk_main high phase.
 create_generated_clock -name clk_half -source [get_ports clk_main] \
-    -master_clock clk_main -divide_by 2 [get_pins u_clocking/u_half_mux/u_cell/X]
+    -master_clock clk_main -edges {1 2 5} [get_pins u_clocking/u_half_gate/u_cell/GCLK]
 
-# Declared on the mux output after u_clocking/qtr_divider for the same reason.
 create_generated_clock -name clk_qtr -source [get_ports clk_main] \
-    -master_clock clk_main -divide_by 4 [get_pins u_clocking/u_qtr_mux/u_cell/X]
+    -master_clock clk_main -edges {1 2 9} [get_pins u_clocking/u_qtr_gate/u_cell/GCLK]
 
 # ----------------------------------------------------------------------------
 # Ring clock

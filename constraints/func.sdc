@@ -10,9 +10,9 @@ source [file join $constraints_dir clocks_func.tcl]
 # Mode
 # ----------------------------------------------------------------------------
 
-# test_mode is static and low in functional operation. Holding it at 0
-# selects the divided clocks and clk_ring at the clock muxes and the reset
-# synchronizers instead of their bypass.
+# test_mode is static and low in functional operation. Holding it at 0 leaves
+# the divided clocks' gates under the sequencer, selects clk_ring at its clock
+# mux and the reset synchronizers instead of their bypass.
 set_case_analysis 0 [get_ports test_mode]
 
 # scan_en is held low outside scan shift, which keeps the clock gates under

@@ -20,9 +20,39 @@ The block is hardened flat as one level, ``maritime_cmb``, on IHP SG13G2 with
 kit SRAMs. The sizing parameter ``SYNTH_ENGINES`` sets the number of
 synthetic channel engines, each with four channels and its own code memory,
 and 2 to 4 are supported. The block is built with two engines (8 synthetic
-channels and seven SRAMs), the value whose first synthesis came nearest the
-planned 31,000 cells. Ports, registers and the ring protocol are given in the interface
-specification (doc/interface.rst).
+channels), the value whose first synthesis came nearest the planned 31,000
+cells. Two engines give seven SRAMs, where the planned three give eight.
+Ports, registers and the ring protocol are given in the interface
+specification.
+
+The planned size was about 31,000 cells and is corrected to about 37,000 at
+two engines. Synthesis of the RTL at freeze gave 37,158 cells in run 07.
+The tracking complex (tracking engine, correlators, loop estimator and
+regeneration engine) takes about 23,300 cells against the 15,000 first estimated, while each synthetic engine is
+about 3,200 as planned. The tracking complex is larger because the snapshot
+store holds 16 snapshots of 197 flops each, the host parameters are held in
+registers while the estimator runs, and the 18x18 multiply-accumulate with
+its operand selection is larger than a plain multiplier.
+
+The cells per unit are given in the table below.
+
+==========================  ===========
+Unit                        Cells
+==========================  ===========
+regeneration engine         8,006
+tracking engine             6,655
+loop estimator              4,744
+correlators                 3,850
+ring node                   3,725
+synthetic engine 0          3,200
+synthetic engine 1          3,225
+combiner                    2,327
+ingest                      579
+tracking code memory port   283
+clocking                    175
+top level                   389
+total                       37,158
+==========================  ===========
 
 In this document a *slot* is one sample period of four ``clk_main`` cycles,
 *NCH* is the number of channel slots, ``4 * SYNTH_ENGINES + 4``, and *TS* is
@@ -34,8 +64,9 @@ the first tracked-satellite channel slot, ``4 * SYNTH_ENGINES``.
 2.1  Clocks
 -----------
 
-The block has two clock pins. The divided clocks are made by divider flops on
-``clk_main`` and pass through the shift-mode clock muxes.
+The block has two clock pins. The divided clocks are made by two clock gates
+(sg13g2_slgcp_1) on ``clk_main``, whose enables come from the slot sequencer
+and whose test enable is ``test_mode``.
 
 The clocks are listed in the table below.
 
@@ -45,14 +76,27 @@ Clock      Source                Period (ns)  Setup uncert.    Contents
 clk_main   pin ``clk_main``      8.510        0.256            ingest, engines, tracking,
                                                                correlators, regeneration,
                                                                ring back end, DAC port
-clk_half   divider, divide by 2  17.020       0.511            loop estimator
-clk_qtr    divider, divide by 4  34.040       1.022            combiner
+clk_half   gate, divide by 2     17.020       0.511            loop estimator
+clk_qtr    gate, divide by 4     34.040       1.022            combiner
 clk_ring   pin ``clk_ring``      50.0         1.5              ring front end
 =========  ====================  ===========  ===============  ================================
 
 Hold uncertainty is 0.05 ns on every clock. ``clk_half`` and ``clk_qtr`` are
-generated clocks of ``clk_main`` with aligned rising edges. The three are
-timed together on every path. ``clk_ring`` is asynchronous to the others.
+generated clocks of ``clk_main`` with aligned rising edges. Each of their
+pulses is one high phase of ``clk_main``, so ``clk_half`` is high for a
+quarter of its period and ``clk_qtr`` for an eighth. The three are timed
+together on every path. ``clk_ring`` is asynchronous to the others.
+
+A gate's enable is the sequencer's next state: it is high in the cycle before
+each ``clk_main`` edge that starts phase 0 (both gates) or phase 2
+(``clk_half``). The gate's latch holds the enable while ``clk_main`` is high.
+Each gate sits inside the main clock tree and roots its divided tree. The
+clock gate replaced a divider flop and a shift-mode clock mux for each
+divided clock after the first routed pass: the flop's clock-to-output, the
+mux and the divided tree took 1.2 ns from the flop's clock pin, so the
+divided sinks could not land within 0.6 ns of the main registers with the
+flop itself inside the main clock's window. The gate is no register, so its
+own insertion delay is free (section 2.6).
 
 2.2  Slot sequencer
 -------------------
@@ -87,8 +131,7 @@ re-phases the sequencer. The slot in progress runs to phase 3, then *p* + 1
 idle cycles follow, and the new epoch's slot 0 begins in the fifth cycle after
 the sync cycle. No slot loses a phase and no divided period is shortened.
 
-In an idle cycle no unit starts work, both divider outputs hold their low
-level, and every ``clk_main`` sample pipeline holds its state, including the
+In an idle cycle no unit starts work, both divided clocks stay low, and every ``clk_main`` sample pipeline holds its state, including the
 phases that it carries and its SRAM output captures. Host accesses go on. A
 sync cycle that falls in an idle cycle is ignored. Where a slot holds two
 sync cycles, the last one decides: each misaligned one counts as a re-phase,
@@ -102,8 +145,9 @@ Both reset pins are active low, asserted asynchronously and released through
 a two-flop synchronizer in each clock that they reset.
 
 ``rst_main_n`` resets every register on ``clk_main``, ``clk_half`` and
-``clk_qtr``. The divider flops are held at 0, so the divided clocks stop low
-while the reset is asserted. SRAM contents are kept. After release the
+``clk_qtr``. The gates' enables are held at 0 until the ``clk_main`` reset
+synchronizer releases, so the divided clocks stop low while the reset is
+asserted and give their first edge together with slot 0. SRAM contents are kept. After release the
 sequencer starts as in section 2.2, every channel is disabled, the active
 parameter bank is bank 0, the commit is unarmed, every counter is zero and
 the host registers hold their reset values. While ``rst_main_n`` is asserted
@@ -152,9 +196,44 @@ Mode   test_mode  scan_en  Clocking
 =====  =========  =======  ===================================================
 func   0          0        as in section 2.1
 shift  1          1        ``clk_main`` at 40.0 ns clocks every flop; the
-                           divider outputs and ``clk_ring`` are replaced by
-                           ``clk_main`` through clock muxes
+                           divided clock gates stay open and ``clk_ring``
+                           is replaced by ``clk_main`` at a clock mux
 =====  =========  =======  ===================================================
+
+2.6  Clock trees
+----------------
+
+Insertion delay is measured from the clock pin at the slow corner. Every
+``clk_main`` sink, SRAM clock pins included, must lie in one 0.6 ns band
+inside 1.9 to 2.7 ns, every divided sink inside 1.9 to 3.0 ns and within
+0.6 ns of each main register that it exchanges data with, and every
+``clk_ring`` sink under 2.7 ns.
+
+The divided trees are built behind their gates and join the main tree at a
+tap chosen for them. With the main registers at about 2.35 to 2.65 ns, the
+divided sinks are aimed 0.25 ns after the main registers' mean, so the path
+from the tap to the divided sinks may take as long as the main tree below
+the same tap allows. The stage delays of the path to the latest ``clk_half``
+sink are given in the table below for the divider flop of the first routed
+pass and for the clock gate, both on the routed layout at the slow corner.
+
+==================================  ======================  ======================
+Stage                               Divider flop (run 07)   Clock gate (run 08)
+==================================  ======================  ======================
+clock pin of divider or gate        1.324 ns                1.546 ns
+clock-to-output                     0.313 ns                0.169 ns
+shift-mode clock mux                0.215 ns                none
+divided tree                        0.555 ns, 4 levels      0.910 ns, 6 levels
+latest ``clk_half`` sink            2.407 ns                2.624 ns
+``clk_main`` registers              2.09 to 2.39 ns         2.35 to 2.65 ns
+==================================  ======================  ======================
+
+In both cases the path from the clock pin of the divider or gate to the
+divided sinks takes about 1.1 ns. A divider flop is a ``clk_main`` register,
+so it must itself lie in the main band, and its divided sinks then come
+about 1.1 ns after the band's early edge, past the 0.6 ns allowed. The gate
+is not a register, so it is clocked from an earlier tap and its insertion
+delay is not bound.
 
 3  Number formats
 =================

@@ -53,19 +53,18 @@ proc live_input {mux} {
 }
 
 # ----------------------------------------------------------------------------
-# Dividers
+# Divided clock gates
 # ----------------------------------------------------------------------------
 
-# Each divided clock is defined on a mux whose live input comes from its
-# divider flop. Both move to the middle of the divided clock's registers.
-set dividers {}
+# Each divided clock is defined on the output of a clock gate, which roots
+# its tree. The gate moves to the middle of the divided clock's registers.
+set gates {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
     continue
   }
   foreach source [get_property $clock sources] {
-    set mux     [$block findInst [get_full_name [get_cells -of_objects $source]]]
-    set divider [[driver_of [[live_input $mux] getNet]] getInst]
+    set gate [$block findInst [get_full_name [get_cells -of_objects $source]]]
     set xs {}
     set ys {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -74,10 +73,8 @@ foreach clock [all_clocks] {
       lappend xs $x
       lappend ys $y
     }
-    foreach inst [list $mux $divider] {
-      $inst setLocation [median $xs] [median $ys]
-    }
-    dict set dividers [get_name $clock] $divider
+    $gate setLocation [median $xs] [median $ys]
+    dict set gates [get_name $clock] $gate
   }
 }
 
@@ -89,9 +86,9 @@ repair_design_ports
 # Pins hung on the tree later
 # ----------------------------------------------------------------------------
 
-# The dividers and the shift-mode inputs of the clock muxes are taken off the
-# main clock before the tree is built, and joined to it at chosen latencies
-# afterwards.
+# The divided clock gates and the shift-mode input of the ring clock mux are
+# taken off the main clock before the tree is built, and joined to it at
+# chosen latencies afterwards.
 set main_net [[$block findBTerm $main_clock] getNet]
 set hung {}
 foreach iterm [$main_net getITerms] {
@@ -101,8 +98,8 @@ foreach iterm [$main_net getITerms] {
     dict set hung $iterm test
   }
 }
-dict for {clock divider} $dividers {
-  dict set hung [$divider findITerm CLK] divider
+dict for {clock gate} $gates {
+  dict set hung [$gate findITerm CLK] gate
 }
 dict for {iterm role} $hung {
   $iterm disconnect
@@ -321,7 +318,7 @@ proc settle {iterm guess error_script} {
 }
 
 # ----------------------------------------------------------------------------
-# Memories, dividers and test inputs
+# Memories, divided clock gates and the ring mux
 # ----------------------------------------------------------------------------
 
 # The tree clocks the memories early by their own insertion delay. Those
@@ -350,30 +347,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each divider brings its registers to a little after the main ones. In
-# shift mode the dividers are registers on the reset port's paths, which
-# sign-off holds within 1.2 ns of the mean clock arrival, so a divider leads
-# the main registers by 1.0 ns at most, which leaves 0.2 ns for routing, and
-# its registers come later where its own tree needs more.
-set divider_lead 1.0
-proc divider_error {clock divider} {
-  set registers [registers_mean $clock]
-  set clock_pin [clock_arrival [sta_pin [$divider findITerm CLK]] $::main_clock slow]
-  set too_early [expr {$::main_mean - $::divider_lead - $clock_pin}]
-  if {$too_early > 0} {
-    return [expr {-1.0 - $too_early}]
-  }
-  set aim [expr {max($::main_mean + $::divided_offset,
-                     $registers - $clock_pin + $::main_mean - $::divider_lead)}]
-  expr {$registers - $aim}
+# Each gate is hung where its registers come a little after the main ones.
+# The gate is no register, so its own latency is free.
+proc gate_error {clock} {
+  expr {[registers_mean $clock] - $::main_mean - $::divided_offset}
 }
-dict for {clock divider} $dividers {
-  settle [$divider findITerm CLK] $main_mean "divider_error $clock $divider"
+dict for {clock gate} $gates {
+  settle [$gate findITerm CLK] [expr {$main_mean - 0.8}] "gate_error $clock"
 }
 
-# In shift mode the trees behind the clock muxes run from their test inputs.
-# Each test input is hung where its tree keeps its functional latency, or
-# for a clock of its own, that of the main registers.
+# In shift mode the ring tree runs from the mux's test input, which is hung
+# where the ring registers take the latency of the main registers.
 dict for {iterm role} $hung {
   if {$role ne "test"} {
     continue
