@@ -12,7 +12,8 @@ Maritime-CMB design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and the timing, area and power budgets. A second review of the
-plan added cases C1 to C6. Each finding below gives the failing case, its
+plan added cases C1 to C6, and the change of the divided clocks after the first
+routed pass added D1 to D4. Each finding below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 testbench run or layout run that covers it.
 
@@ -88,3 +89,37 @@ C5    medium    Re-phasing lost one engine result and       Every sample pipelin
 C6    medium    The host could overwrite a code that        Rule in the specification and a regen       bench run ``tracking``
                 regeneration still needed.                  pending status bit.
 ====  ========  ==========================================  ==========================================  ==============================
+
+3  Review of the divided-clock change
+=====================================
+
+After the first routed pass the divided clocks were changed from divider
+flops with shift-mode clock muxes to clock gates on ``clk_main``
+(specification, sections 2.1 and 2.6). The change was reviewed against the
+specification alone, by working each case through a simulation of the
+clocking unit with a model of the gate cell and a timing run on a small
+netlist. The findings are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+D1    high      The ``clk_qtr`` gate's enable was high      The enable is high only before phase 0.     assertions in the clocking
+                before phases 0 and 1, so ``clk_qtr`` rose  Assertions bound each divided period and    unit, on in every bench run;
+                twice per slot, 8.51 ns apart, and a host   tie ``clk_qtr`` edges to ``clk_half``       clock report of run 09
+                register change in phase 1 met a            edges.
+                ``clk_qtr`` edge. The bench did not see it.
+D2    medium    Section 2.2 still gave the divider flops'   Section 2.2 states the rising edges and     specification
+                high phases, which contradicts the gates'   the one-half-cycle pulses.
+                pulses.
+D3    low       The specification called the gate's         The setup check of the gate's enable is     clock report and sign-off
+                insertion delay free; the setup check of    named as its only bound.                    slack of run 09
+                its enable still bounds it.
+D4    low       The rule of section 12 was written against  Rule kept; its reason restated for netlist  sign-off gate simulation
+                a simulator race that the gates remove in   simulation without delays.
+                RTL simulation, but a netlist simulation
+                without delays still shows it.
+====  ========  ==========================================  ==========================================  ==============================
+
+The review found that the edges of ``clk_half``, the reset behaviour, glitch
+freedom of the latched enables, the generated clocks and the multicycle of
+the dump registers, shift and capture clocking, and the tree script hold.

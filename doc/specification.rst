@@ -96,15 +96,15 @@ divided clock after the first routed pass: the flop's clock-to-output, the
 mux and the divided tree took 1.2 ns from the flop's clock pin, so the
 divided sinks could not land within 0.6 ns of the main registers with the
 flop itself inside the main clock's window. The gate is no register, so its
-own insertion delay is free (section 2.6).
+insertion delay is bound only by the setup check of its enable (section 2.6).
 
 2.2  Slot sequencer
 -------------------
 
 Each ``clk_main`` cycle of a slot carries a slot phase, 0 to 3. Phase 0 is the
 cycle that begins with a rising edge of ``clk_qtr``. ``clk_half`` rises at the
-start of phases 0 and 2. ``clk_qtr`` is high in phases 0 and 1, and
-``clk_half`` in phases 0 and 2.
+start of phases 0 and 2 and ``clk_qtr`` at the start of phase 0. Each is high
+for the first half of that cycle.
 
 Every slot has a slot number within its epoch, counted from 0 by a 15-bit
 counter that wraps at 32,768. A *block start* is a slot whose number is a
@@ -232,8 +232,9 @@ In both cases the path from the clock pin of the divider or gate to the
 divided sinks takes about 1.1 ns. A divider flop is a ``clk_main`` register,
 so it must itself lie in the main band, and its divided sinks then come
 about 1.1 ns after the band's early edge, past the 0.6 ns allowed. The gate
-is not a register, so it is clocked from an earlier tap and its insertion
-delay is not bound.
+is not a register, so it is clocked from an earlier tap. Its insertion delay
+is bound only by the setup check of its enable, which starts at the
+sequencer's registers and has most of a ``clk_main`` period to spare.
 
 3  Number formats
 =================
@@ -631,7 +632,10 @@ overwritten, and the two ports never address one word in the same cycle.
 The transfers between the synchronous clocks are single-cycle register
 transfers, except the dump registers. A ``clk_main`` register that feeds a
 divided domain changes only on edges at which that domain's clock does not
-rise.
+rise. In a netlist simulation without delays the divided clock reaches its
+registers through more buffers than the main clock, so a register that
+changed on the shared edge would be seen with its new value, which the
+hardware never does.
 
 ==============================  ==========================  ==========================================
 From                            To                          Timing
