@@ -182,18 +182,37 @@ check_flow_bad: $(PLACED_DEF)
 	  echo "check_flow refused $$bad on $$check, as it must"; \
 	done
 
-check_floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
+# The placed layout is checked once its scan chains are stitched.
+STITCHED_DEF = $(BUILD)/scan_stitch/$(DESIGN_TOP).def
+SCAN_CHAIN_CASES = $(sort $(wildcard tests/cases/scan_chain_*.def))
+
+check_floorplan: $(STITCHED_DEF)
+	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
-# The bad case must be refused: this target fails if the check passes it.
+# The bad cases must be refused: this target fails if the check passes one.
+# The bad floorplan has no nets, so its chains are left out. Each scan chain
+# case names the item that must refuse it in a line '# expect:'.
 check_floorplan_bad:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --no-chains \
 	  --settings flow/settings.mk --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan refused the bad floorplan, as it must"; \
 	fi
+	@test -n "$(SCAN_CHAIN_CASES)" || (echo "no scan chain cases in tests/cases"; exit 1)
+	@for bad in $(SCAN_CHAIN_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
+	  result=$$(python3 scripts/check_floorplan.py --def $$bad --settings flow/settings.mk \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)); status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "check_floorplan passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! echo "$$result" | grep -q "^FAIL  $$check "; then \
+	    echo "check_floorplan did not refuse $$bad on '$$check'"; echo "$$result" | tail -6; exit 1; \
+	  fi; \
+	  echo "$$result" | grep "^FAIL  $$check "; \
+	  echo "check_floorplan refused $$bad on $$check, as it must"; \
+	done
 
 # A small picture for the README and a large one for the run record.
 picture: $(PLACED_DEF)

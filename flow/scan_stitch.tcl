@@ -50,30 +50,23 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_of $name [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
 }
 
-# A divider drives the cell on which its clock is defined, so its output stays
-# off the chains.
-set clock_sources {}
+# A flop on a clock's own path from its port to the pin where the clock is
+# defined (a divider) stays off the chains. A clock gate's enable has no
+# delay arc to the gated clock, so flops that only drive an enable are not on
+# that path and are stitched like any other.
+set clock_path_flops {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_sources [get_full_name $source]
-  }
-}
-
-proc drives_clock_source {inst} {
-  foreach load [[pin_net $inst Q] getITerms] {
-    set load_inst [$load getInst]
-    foreach iterm [$load_inst getITerms] {
-      if {[$iterm isOutputSignal] &&
-          "[plain [$load_inst getName]]/[[$iterm getMTerm] getName]" in $::clock_sources} {
-        return 1
+    foreach cell [get_fanin -to $source -flat -only_cells -trace_arcs all] {
+      set name [get_full_name $cell]
+      if {[dict exists $clock_of $name] && $name ni $clock_path_flops} {
+        lappend clock_path_flops $name
       }
     }
   }
-  return 0
 }
 
 set flops {}
-set dividers {}
 foreach inst [$block getInsts] {
   if {![scan_flop $inst]} {
     continue
@@ -82,11 +75,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $clock_of $name] || [llength [dict get $clock_of $name]] != 1} {
     error "scan_stitch: $name is not clocked by exactly one clock"
   }
-  if {[drives_clock_source $inst]} {
-    lappend dividers $name
-    continue
+  if {$name ni $clock_path_flops} {
+    dict set flops $name $inst
   }
-  dict set flops $name $inst
 }
 
 # ----------------------------------------------------------------------------
@@ -301,10 +292,10 @@ dict for {clock keys} $by_clock {
 
 set sequence {}
 foreach key $main_order {
-  lappend sequence [list $key]
+  lappend sequence [list main [list $key]]
   if {[dict exists $segments $key]} {
     foreach segment [dict get $segments $key] {
-      lappend sequence $segment
+      lappend sequence [list segment $segment]
     }
   }
 }
@@ -313,35 +304,80 @@ foreach key $main_order {
 # Balanced chains
 # ----------------------------------------------------------------------------
 
-# The sequence is cut into equal chains. A segment that would cross a cut
-# waits until the next chain has taken its first main unit.
 proc item_size {item} {
-  tcl::mathop::+ {*}[lmap key $item {unit_size $key}]
+  tcl::mathop::+ {*}[lmap key [lindex $item 1] {unit_size $key}]
 }
 
-set remaining [tcl::mathop::+ {*}[lmap item $sequence {item_size $item}]]
-set chains  {}
-set chain   {}
-set count   0
-set waiting {}
-set target  [expr {int(ceil(double($remaining) / $chain_count))}]
-foreach item $sequence {
-  set size [item_size $item]
-  if {[llength $item] > 1 && ($count == 0 || $count + $size > $target) &&
-      [llength $chains] < $chain_count - 1} {
-    lappend waiting $item
-    continue
-  }
-  lappend chain {*}$item
-  incr count $size
-  if {[llength $item] == 1 && [llength $waiting]} {
-    foreach segment $waiting {
-      lappend chain {*}$segment
-      incr count [item_size $segment]
+# Place in a chain for a segment to end at the cut, and the flops of the
+# main units that it then passes. Empty where main units alone can't make
+# room.
+proc place_behind {chain count size target} {
+  set needed [expr {$count + $size - $target}]
+  set moved  0
+  for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+    set item [lindex $chain $index]
+    if {[lindex $item 0] ne "main"} {
+      break
     }
-    set waiting {}
+    incr moved [item_size $item]
+    if {$moved >= $needed} {
+      return [list $index $moved]
+    }
   }
-  if {$count >= $target && [llength $chains] < $chain_count - 1} {
+  return {}
+}
+
+proc next_main {work position} {
+  for {set index [expr {$position + 1}]} {$index < [llength $work]} {incr index} {
+    if {[lindex $work $index 0] eq "main"} {
+      return $index
+    }
+  }
+  return -1
+}
+
+# The sequence is cut into chains of equal flop count. A segment never starts
+# a chain, and one that would cross a cut moves back or forward along the
+# order, whichever passes fewer flops. Moved back, it ends its chain at the
+# cut. Moved forward, it follows the next chain's first main unit.
+set remaining [tcl::mathop::+ {*}[lmap item $sequence {item_size $item}]]
+set target    [expr {int(ceil(double($remaining) / $chain_count))}]
+set chains    {}
+set chain     {}
+set count     0
+set work      $sequence
+for {set position 0} {$position < [llength $work]} {incr position} {
+  set item [lindex $work $position]
+  set size [item_size $item]
+  set last [expr {[llength $chains] == $chain_count - 1}]
+
+  if {[lindex $item 0] eq "segment" && ($count == 0 || (!$last && $count + $size > $target))} {
+    set behind {}
+    if {$count > 0} {
+      set behind [place_behind $chain $count $size $target]
+    }
+    set next [next_main $work $position]
+    if {[llength $behind] && ($next < 0 || [lindex $behind 1] <= $target - $count)} {
+      lassign $behind index moved
+      set work  [lreplace $work $position $position {*}[lrange $chain $index end]]
+      set chain [linsert [lrange $chain 0 [expr {$index - 1}]] end $item]
+      set count [expr {$count - $moved + $size}]
+      incr position -1
+      continue
+    }
+    if {$next >= 0} {
+      set work [lreplace [linsert $work [expr {$next + 1}] $item] $position $position]
+      incr position -1
+      continue
+    }
+    if {$count == 0} {
+      error "scan_stitch: no main unit is left to lead segment [lindex $item 1 0]"
+    }
+  }
+
+  lappend chain $item
+  incr count $size
+  if {!$last && $count >= $target} {
     lappend chains $chain
     set remaining [expr {$remaining - $count}]
     set target [expr {int(ceil(double($remaining) / ($chain_count - [llength $chains])))}]
@@ -349,10 +385,11 @@ foreach item $sequence {
     set count 0
   }
 }
-if {[llength $waiting]} {
-  error "scan_stitch: [llength $waiting] segments found no chain"
-}
 lappend chains $chain
+if {[llength $chains] != $chain_count || [lsearch -exact [lmap chain $chains {llength $chain}] 0] >= 0} {
+  error "scan_stitch: [llength $chains] chains cut for $chain_count scan ports"
+}
+set chains [lmap chain $chains {concat {*}[lmap item $chain {lindex $item 1}]}]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -394,6 +431,7 @@ proc clock_of_inst {inst} {
 
 set chain_file [open $out/scan_chains.txt w]
 set index 0
+set wire  0.0
 foreach chain $chains {
   set insts {}
   foreach key $chain {
@@ -416,6 +454,9 @@ foreach chain $chains {
     }
     connect_scan $to $net
     puts $chain_file "  [plain [$to getName]]"
+    lassign [location $from] from_x from_y
+    lassign [location $to] to_x to_y
+    set wire [expr {$wire + abs($to_x - $from_x) + abs($to_y - $from_y)}]
   }
   incr index
 }
@@ -427,7 +468,7 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Each chain is walked back from its port through the scan inputs. Every scan
-# flop but the dividers must be met exactly once, and no chain may leave a
+# flop off the clock paths must be met exactly once, and no chain may leave a
 # synchronizer's first stage for anything but its second stage.
 proc scan_source {inst} {
   if {[$inst getMaster] eq $::lockup_master} {
@@ -447,7 +488,7 @@ dict for {index tail} $tails {
       error "scan_stitch: $name is on two chains"
     }
     dict set seen $name $index
-    incr length
+    incr length [expr {[$inst getMaster] ne $lockup_master}]
     lassign [scan_source $inst] kind source
     if {$kind eq "port"} {
       if {$source ne "scan_in\[$index\]"} {
@@ -470,13 +511,19 @@ dict for {index tail} $tails {
 }
 foreach inst [$block getInsts] {
   if {[scan_flop $inst] && ![dict exists $seen [plain [$inst getName]]] &&
-      [plain [$inst getName]] ni $dividers} {
+      [plain [$inst getName]] ni $clock_path_flops} {
     error "scan_stitch: [plain [$inst getName]] is on no chain"
   }
 }
 
-puts "scan_stitch: $chain_count chains of [join $lengths {, }] cells, $lockups lockup latches,\
-  $pairs synchronizer pairs kept together, [llength $dividers] dividers left off ([join $dividers {, }])"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+puts "scan_stitch: $chain_count chains of [join $lengths {, }] flops, longest\
+  [format %.2f [expr {100.0 * ($longest - $shortest) / $shortest}]]% over shortest"
+puts "scan_stitch: $lockups lockup latches, $pairs synchronizer pairs kept together,\
+  scan wiring [format %.1f [expr {$wire / 1000.0}]] mm by distance between cells"
+puts "scan_stitch: [llength $clock_path_flops] flops on clock paths left off\
+  ([join $clock_path_flops {, }])"
 
 # ----------------------------------------------------------------------------
 # Repair and detailed placement

@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py : floorplan rules on a placed DEF
 # ============================================================================
-"""Floorplan rules on a placed DEF and the flow's settings.
+"""Floorplan rules and scan chains on a placed DEF and the flow's settings.
 
 Exits 1 if a check fails, and 2 if an input is missing or a line cannot be read.
 """
@@ -30,6 +30,14 @@ MEMORIES = [
 
 # Code memories of engines beyond the second, none to two of them.
 FURTHER_ENGINES = ("g_engine[[][2-9][]].u_engine/*", "south", "east half", 2)
+
+# Scan chains: ports, cell pins, the spread of chain lengths in flops, and the
+# synchronizer first stages that only their own second stage may follow.
+SCAN_PORTS = ("scan_in", "scan_out")
+SCAN_PINS = ("SCD", "SCE")
+LATCH_PINS = ("GATE_N", "D")
+CHAIN_SPREAD_PCT = 1.0
+FIRST_STAGES = ("*_sync/first*", "*_indication/first*")
 
 
 class Unreadable(Exception):
@@ -351,11 +359,205 @@ def check_arrangement(macros, masters, core, report):
                 else "; ".join(problems))
 
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+def read_pin_directions(paths):
+    """Signal pins of every cell and macro, with their directions."""
+    directions = {}
+    for path in paths:
+        text = read_text(path)
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if not direction:
+                    raise Unreadable(f"{path}: pin {pin} of {name} has no DIRECTION")
+                pins[pin] = direction.group(1)
+            directions[name] = pins
+    return directions
+
+
+def read_connections(path):
+    """Connections of every net, as (instance, pin) or ('PIN', port), and the ports' directions."""
+    text = read_text(path)
+    nets = {}
+    for statement in section(text, "NETS", path):
+        match = re.match(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*(?=\+|$)", statement)
+        if not match:
+            raise Unreadable(f"{path}: cannot read net: {statement[:80]}")
+        nets[match.group(1).replace("\\", "")] = [
+            (instance.replace("\\", ""), pin)
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))]
+    ports = {}
+    for statement in section(text, "PINS", path):
+        match = re.match(r"-\s+(\S+)\s.*?\+\s+DIRECTION\s+(\w+)", statement, re.S)
+        if not match:
+            raise Unreadable(f"{path}: pin without DIRECTION: {statement[:80]}")
+        ports[match.group(1)] = match.group(2)
+    return nets, ports
+
+
+class Broken(Exception):
+    pass
+
+
+class Connectivity:
+    def __init__(self, layout, nets, ports, directions):
+        self.master_of = {c["name"]: c["master"] for c in layout["components"]}
+        missing = sorted({master for master in self.master_of.values() if master not in directions})
+        if missing:
+            raise Unreadable(f"masters without pins in the LEF: {', '.join(missing[:5])}")
+        self.directions = directions
+        self.net_of, self.drivers = {}, {}
+        for net, connections in nets.items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    if pin not in ports:
+                        raise Unreadable(f"net {net} joins port {pin}, which the PINS section lacks")
+                    output = ports[pin] == "INPUT"
+                else:
+                    if instance not in self.master_of or pin not in directions[self.master_of[instance]]:
+                        raise Unreadable(f"net {net} joins {instance} {pin}, which the layout does not have")
+                    output = directions[self.master_of[instance]][pin] == "OUTPUT"
+                self.net_of[(instance, pin)] = net
+                if output:
+                    self.drivers.setdefault(net, []).append((instance, pin))
+
+    def pins(self, instance):
+        return self.directions[self.master_of[instance]]
+
+    def kind(self, instance):
+        pins = self.pins(instance)
+        if all(pin in pins for pin in SCAN_PINS):
+            return "flop"
+        if all(pin in pins for pin in LATCH_PINS):
+            return "latch"
+        if list(pins.values()).count("INPUT") == 1:
+            return "buffer"
+        return "other"
+
+    def driver(self, net, chain):
+        drivers = self.drivers.get(net, [])
+        if len(drivers) != 1:
+            raise Broken(f"chain {chain}: net {net} has {len(drivers)} drivers")
+        return drivers[0]
+
+    def input_net(self, instance, pin, chain):
+        if (instance, pin) not in self.net_of:
+            raise Broken(f"chain {chain}: {instance} {pin} is not connected")
+        return self.net_of[(instance, pin)]
+
+    def source(self, net, chain):
+        """The driver of a net behind any buffers and inverters."""
+        for _ in range(64):
+            instance, pin = self.driver(net, chain)
+            if instance == "PIN" or self.kind(instance) != "buffer":
+                return instance, pin
+            single = [name for name, direction in self.pins(instance).items() if direction == "INPUT"][0]
+            net = self.input_net(instance, single, chain)
+        raise Broken(f"chain {chain}: more than 64 buffers behind net {net}")
+
+
+def trace_chains(connectivity):
+    """Flops and lockup latches of each chain, from its scan input to its scan output."""
+    scan_in, scan_out = SCAN_PORTS
+    outputs = sorted((int(pin[len(scan_out) + 1:-1]), pin) for instance, pin in connectivity.net_of
+                     if instance == "PIN" and re.fullmatch(rf"{scan_out}\[\d+\]", pin))
+    if not outputs:
+        raise Broken(f"no {scan_out} port on a net")
+    chains = []
+    for index, port in outputs:
+        net = connectivity.net_of[("PIN", port)]
+        cells, seen = [], set()
+        while True:
+            instance, pin = connectivity.source(net, index)
+            if instance == "PIN":
+                if pin != f"{scan_in}[{index}]":
+                    raise Broken(f"chain {index} begins at port {pin}")
+                break
+            if instance in seen:
+                raise Broken(f"chain {index} loops at {instance}")
+            seen.add(instance)
+            kind = connectivity.kind(instance)
+            if kind == "flop":
+                net = connectivity.input_net(instance, SCAN_PINS[0], index)
+            elif kind == "latch":
+                net = connectivity.input_net(instance, LATCH_PINS[1], index)
+            else:
+                raise Broken(f"chain {index} passes {connectivity.master_of[instance]} {instance}, "
+                             "which is neither flop, latch nor buffer")
+            cells.append((instance, kind))
+        cells.reverse()
+        chains.append((index, cells))
+    return chains
+
+
+def check_chains(def_path, layout, lef_paths, report):
+    """Every scan flop on one chain, chains of equal length, synchronizer stages in order."""
+    nets, ports = read_connections(def_path)
+    connectivity = Connectivity(layout, nets, ports, read_pin_directions(lef_paths))
+    try:
+        chains = trace_chains(connectivity)
+    except Broken as error:
+        report.item("scan_chains", False, str(error))
+        return
+
+    on_chain = {}
+    for index, cells in chains:
+        for name, kind in cells:
+            if kind == "flop":
+                on_chain.setdefault(name, []).append(index)
+    twice = sorted(name for name, indices in on_chain.items() if len(indices) > 1)
+    latches = sum(kind == "latch" for _, cells in chains for _, kind in cells)
+    report.item("scan_chains", not twice,
+                f"{len(chains)} chains from {SCAN_PORTS[0]} to {SCAN_PORTS[1]}, {len(on_chain)} flops and "
+                f"{latches} lockup latches" + (f"; {twice[0]} and {len(twice) - 1} more on two chains" if twice else ""))
+
+    off = sorted(name for name in connectivity.master_of
+                 if connectivity.kind(name) == "flop" and name not in on_chain)
+    report.item("scan_cover", not off, f"{len(off)} scan flops on no chain" + (f", such as {off[0]}" if off else ""))
+
+    lengths = [sum(kind == "flop" for _, kind in cells) for _, cells in chains]
+    shortest, longest = min(lengths), max(lengths)
+    spread = 100.0 * (longest - shortest) / shortest if shortest else float("inf")
+    report.item("scan_balance", spread <= CHAIN_SPREAD_PCT,
+                f"chains of {shortest} to {longest} flops, longest {spread:.2f}% over shortest "
+                f"({CHAIN_SPREAD_PCT:g}% at most, lockup latches not counted)")
+
+    # A first stage must hand on to the flop whose data input it drives.
+    split = []
+    stages = 0
+    for index, cells in chains:
+        for position, (name, kind) in enumerate(cells):
+            if kind != "flop" or not any(fnmatch.fnmatchcase(name, pattern) for pattern in FIRST_STAGES):
+                continue
+            stages += 1
+            following = cells[position + 1][0] if position + 1 < len(cells) else None
+            if following is None:
+                split.append(f"{name} ends chain {index}")
+                continue
+            data = connectivity.net_of.get((following, "D"))
+            try:
+                feeds = data is not None and connectivity.source(data, index)[0] == name
+            except Broken:
+                feeds = False
+            if not feeds:
+                split.append(f"{name} hands on to {following}")
+    report.item("scan_sync_order", stages and not split,
+                f"{stages} synchronizer first stages, each followed by its second stage" if not split
+                else f"{len(split)} of {stages} first stages out of order: " + "; ".join(split[:3]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--no-chains", action="store_true", help="leave out the scan chain items")
     args = parser.parse_args()
 
     report = Report()
@@ -364,6 +566,10 @@ def main():
         layers, masters, sites = read_lefs(args.lef)
         layout = read_def(args.def_file)
         check(layout, settings, layers, masters, sites, report)
+        if args.no_chains:
+            print("note  scan chain items left out (--no-chains)")
+        else:
+            check_chains(args.def_file, layout, args.lef, report)
     except Unreadable as error:
         print(f"ERROR  {error}")
         print(f"{report.passed} passed, {report.failed + 1} failed")
