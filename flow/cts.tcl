@@ -135,10 +135,11 @@ proc register_times {clock} {
   return $times
 }
 
-# The main registers are to be clocked 1.9 to 2.7 ns after the pin. The
-# built tree comes out shorter, and routing takes about 0.2 ns off this
-# estimate, so buffers at the root bring the earliest registers to 2.25 ns.
-set least_latency 2.25
+# The main registers are to be clocked 1.9 to 2.7 ns after the pin, and the
+# memories up to 0.3 ns before them. The built tree comes out shorter, and
+# routing takes 0.15 to 0.2 ns off this estimate, so buffers at the root
+# bring the earliest registers to 2.35 ns.
+set least_latency 2.35
 set root_buffers  0
 while {[tcl::mathfunc::min {*}[register_times $main_clock]] < $least_latency} {
   if {$root_buffers == 10} {
@@ -227,7 +228,9 @@ set tap_master [$db findMaster $tap_buffer]
 set hung_at    {}
 
 # Ways to hang a pin, best first for a latency wanted at the pin: straight on
-# a near tap, or behind one to three buffers of its own beside the pin.
+# a near tap, or behind one to three buffers of its own. The first buffer
+# stands beside the tap, so that the tree above carries one input pin and
+# no long wire; the others stand beside the pin.
 proc choices {iterm wanted} {
   lassign [[$iterm getInst] getLocation] x y
   set ranked {}
@@ -258,7 +261,11 @@ proc hang {iterm choice} {
   set added {}
   for {set count 0} {$count < $buffers} {incr count} {
     set buffer [odb::dbInst_create $::block $::tap_master clock_tap_$::tap_count]
-    $buffer setLocation $x $y
+    if {$count == 0} {
+      $buffer setLocation [dict get $::taps $name x] [dict get $::taps $name y]
+    } else {
+      $buffer setLocation $x $y
+    }
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $::block clock_tap_${::tap_count}_out]
@@ -350,7 +357,7 @@ foreach inst [$block getInsts] {
 # Each gate is hung where its registers come a little after the main ones.
 # The gate is no register, so its own latency is free.
 proc gate_error {clock} {
-  expr {[registers_mean $clock] - $::main_mean - $::divided_offset}
+  expr {[registers_mean $clock] - [registers_mean $::main_clock] - $::divided_offset}
 }
 dict for {clock gate} $gates {
   settle [$gate findITerm CLK] [expr {$main_mean - 0.8}] "gate_error $clock"
