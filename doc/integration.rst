@@ -6,59 +6,354 @@
 Maritime-CMB integration notes
 =================================
 
+Maritime-CMB is the signal combiner of one RF band of a GNSS
+record-and-playback simulator. It is delivered as one flat hard block,
+``maritime_cmb``, on IHP SG13G2, with two synthetic engines and seven kit
+SRAMs. Replay samples enter on the west edge and DAC samples leave on the
+east edge at 29.375 Msps, one per slot of four ``clk_main`` cycles at
+117.5 MHz. A host reaches the block's registers and memories over the 20 MHz
+control ring on the north edge. Function and timing are given in the
+specification, and ports, registers and the ring protocol in the interface
+specification.
+
 1  Hand-off views
 =================
 
-The block is delivered as one flat level, ``maritime_cmb``, with the views
-below. Each is built by ``make`` from the repository.
+``make handoff`` runs the flow to the routed layout and writes every view
+into build/finish/. Each view can also be built with the target given in the
+table below.
 
-=========================  ==================================================
-View                       Use
-=========================  ==================================================
-GDS                        the block's layout with the seven SRAMs merged
-LEF                        abstract for the chip's placement and routing
-Liberty, slow and fast     timing model at 1.08 V 125 C and 1.32 V -40 C
-Verilog netlist            the routed netlist, with scan
-SPEF                       parasitics of the routed block
-SDC                        constraints for the modes ``func`` and ``shift``
-=========================  ==================================================
+================  ======================  ============  ============================================
+View              File                    Target        Contents
+================  ======================  ============  ============================================
+GDS               maritime_cmb.gds        ``gds``       routed layout with the cells' and the seven
+                                                        SRAMs' layouts merged
+LEF abstract      maritime_cmb.lef        ``finish``    outline, signal pins, VDD and VSS on
+                                                        TopMetal1, obstructions on Metal1 to
+                                                        TopMetal1
+Liberty, slow     maritime_cmb_slow.lib   ``views``     1.08 V, 125 C, functional mode
+Liberty, fast     maritime_cmb_fast.lib   ``views``     1.32 V, -40 C, functional mode
+Verilog netlist   maritime_cmb.v          ``finish``    routed netlist with the scan chains and
+                                                        lockup latches, without filler cells and
+                                                        supply pins
+SPEF              maritime_cmb.spef       ``finish``    parasitics extracted from the routed layout
+SDC, func         maritime_cmb_func.sdc   ``handoff``   functional mode, plain commands with numbers
+SDC, shift        maritime_cmb_shift.sdc  ``handoff``   shift mode, plain commands with numbers
+================  ======================  ============  ============================================
 
-2  Clocks and resets
-====================
+The GDS is merged from the routed DEF with the kit's layouts of the cells
+and of the SRAMs, so it holds the whole block. The LEF blocks Metal1 to
+TopMetal1 over the whole outline, apart from the pins. The signal pins lie
+on Metal2 on the north and south edges and on Metal3 on the west and east
+edges, in the spans of the floorplan, section 3. TopMetal2 is left free for
+the chip's grid and routing.
 
-``clk_main`` comes from the chip's pad clock at 117.5 MHz and ``clk_ring``
-from the control ring at 20 MHz. The block divides ``clk_main`` by two and
-four itself, so no divided clock is supplied from outside. Insertion delay
-from the clock pin to the port registers is built to match the neighbouring
-blocks' port registers at 2.3 ns: ``clk_main`` sinks lie between 1.9 and
-2.7 ns and ``clk_ring`` sinks below 2.7 ns.
+The Liberty views are written from the routed database with the parasitics
+of the SPEF, one corner at a time, in the functional mode. The clocks are
+propagated, so the block's own clock trees lie inside every arc that starts
+or ends at a clock pin, and the chip's timing adds no latency for them. The
+fast view uses the cells at -40 C and the SRAMs at -55 C (section 6). The
+port drivers are left out of the views' constraints
+(maritime_cmb_views.sdc), so that no arc includes the slow library's driver.
+Every port is registered inside the block, so no port arc starts or ends at
+an SRAM. Where the chip is timed flat, the netlist and the SPEF take the
+place of the Liberty views.
 
-The two resets are asynchronous and may be asserted at any time. Each must be
-held low for at least 250 ns. A reset of one side alone leaves the other side
-running, as the specification, section 2.4 describes.
+The two SDC files are written from the routed database and its parasitics,
+one session for each mode, and each file is also a make target of its own.
+They hold the clocks, uncertainty, derates, port drivers and loads and port
+budgets of their mode, and the functional file also the reset and crossing
+bounds and the multicycle path into the loop estimator. Port budgets refer
+to the clock arrival at one register of the block (``-reference_pin``), the
+one nearest the mean arrival of its clock. The port drivers name no library,
+so each file reads at either corner. ``make handoff_check`` reads each SDC
+file alone on the routed netlist, Liberty and parasitics and holds its slack
+to that of the project's own constraints.
 
-3  Sample interface
-===================
+2  Clocks
+=========
 
-The playback engine must send one replay strobe per slot with a fixed phase
-to ``sample_sync``, and ``sample_sync`` must be a one-cycle strobe. The DAC
-interface block takes one sample per slot with ``dac_valid``. The replay to
-DAC latency is exactly 2,052 sample periods, independent of the input, and is
-the figure to which the simulator's time reference is calibrated.
+The clocks and the insertion delay allowed for their sinks are given in the
+table below. Insertion delay is counted from the clock pin at the slow
+corner, as in the specification, section 2.6.
 
-4  Host software rules
+==========  ==================  ============  ============================  ================
+Clock       Source              Frequency     Sinks                         Insertion window
+==========  ==================  ============  ============================  ================
+clk_main    pin, south          117.5 MHz     registers, SRAM clock pins    1.9 to 2.7 ns
+clk_half    gate on clk_main    58.75 MHz     loop estimator                1.9 to 3.0 ns
+clk_qtr     gate on clk_main    29.375 MHz    combiner                      1.9 to 3.0 ns
+clk_ring    pin, north          20 MHz        ring front end                under 2.7 ns
+==========  ==================  ============  ============================  ================
+
+``clk_main`` comes from the chip's clock tree and ``clk_ring`` from the
+control ring, and the two are asynchronous. ``clk_half`` and ``clk_qtr`` are
+made inside the block by two kit clock gates (sg13g2_slgcp_1) on
+``clk_main``, whose enables come from the slot sequencer. The gates pass the
+``clk_main`` pulse that starts phase 0 of each slot (both gates) and phase 2
+(``clk_half``), so every divided rising edge is a ``clk_main`` rising edge.
+Neither gate pulses in the idle cycles of a re-phase. The gates' test enable
+is ``test_mode``, so in the shift mode both pass ``clk_main``. No divided
+clock enters or leaves the block.
+
+The port budgets of section 3 assume that the neighbouring blocks' port
+registers see ``clk_main`` 2.3 ns after their own clock pin, inside this
+block's window. The chip's clock tree should therefore reach ``clk_main`` of
+this block and of its neighbours with matched delay. Inside the block every
+``clk_main`` sink must lie in one band of 0.6 ns, and every divided sink
+within 0.6 ns of the ``clk_main`` registers that it exchanges data with.
+
+The measured insertion delays are given in the table below. Run 07 was built
+with divider flops in place of the clock gates.
+
+.. run 07 figures
+
+Figures from run 07.
+
+==========================  ========  ==============  ==============
+Sinks                       Count     Slow (ns)       Fast (ns)
+==========================  ========  ==============  ==============
+clk_main registers          12,044    2.09 to 2.39    0.90 to 1.03
+clk_main SRAM clock pins    9         1.93 to 2.14    0.83 to 0.93
+clk_half registers          403       2.50 to 2.53    1.07 to 1.09
+clk_qtr registers           151       2.49 to 2.54    1.08 to 1.10
+clk_ring registers          790       0.96 to 1.02    0.41 to 0.43
+==========================  ========  ==============  ==============
+
+3  Port timing
+==============
+
+Every signal port is registered inside the block, except the clocks, the
+resets, ``test_mode`` and ``scan_en``. The budgets are given by interface in
+the table below. An input budget is the delay outside the block from the
+clock edge to the pin, and an output budget is the delay outside the block
+from the pin to the capturing register, setup included. Both count from the
+mean clock arrival at the block's registers, and the least delay outside is
+0 ns on every port. In the shift mode every port has 40% of the 40 ns
+period.
+
+======================  ======  ==================================  =========  ================
+Interface               Edge    Ports                               Clock      Budget
+======================  ======  ==================================  =========  ================
+replay input            west    replay_data[15:0], replay_valid     clk_main   input 3.8 ns
+epoch strobe            south   sample_sync                         clk_main   input 4.6 ns
+DAC output              east    dac_data[23:0], dac_valid           clk_main   output 3.0 ns
+ring input              north   ring_in_data[7:0], ring_in_valid    clk_ring   input 25 ns
+ring output             north   ring_out_data[7:0], ring_out_valid  clk_ring   output 22.5 ns
+scan, func mode         south   scan_en, scan_in[7:0],              clk_main   3.404 ns, 40%
+                                scan_out[7:0]
+every port, shift mode  all     every signal port                   clk_main   16 ns, 40%
+======================  ======  ==================================  =========  ================
+
+Every input is driven by sg13g2_buf_4 and every output loads 20 fF. Cell and
+net delays are derated by 5% (0.95 early, 1.05 late). ``test_mode`` is
+static in operation and is not timed in the functional mode.
+
+The playback engine must send one replay strobe per slot, with a fixed phase
+to ``sample_sync``, and ``sample_sync`` must be a one-cycle strobe (the
+interface specification, section 1.1). The DAC interface takes one sample
+per slot, with ``dac_valid`` high in phase 1. The replay-to-DAC latency is
+2,052 slots, whatever the input.
+
+4  Resets
+=========
+
+Both resets are active low and asynchronous, and may be asserted at any
+time. Each is released through two-flop synchronizers inside the block, so
+the chip needs no synchronizer of its own. The resets are given in the table
+below.
+
+===========  ======  ============================  =========  ==================================
+Reset        Edge    Synchronized in               Low time   Cleared
+===========  ======  ============================  =========  ==================================
+rst_main_n   south   clk_main, clk_half, clk_qtr   250 ns     sample path, host registers, ring
+                                                              node back end
+rst_ring_n   north   clk_ring                      250 ns     ring front end, request buffer
+===========  ======  ============================  =========  ==================================
+
+A reset of one side alone leaves the other side running. While
+``rst_main_n`` is low the sample path stops, ``dac_valid`` is held at 0 and
+the replay and ``sample_sync`` port registers are held in reset, so no
+sample is taken. The ring front end goes on forwarding frames for other
+nodes and answers frames for this node with the not-ready bit set. A request
+accepted just before the reset is answered as if done, whether or not it was
+executed (the interface specification, section 3.6). SRAM contents are kept.
+After ``rst_main_n`` rises, slot 0 begins in phase 0 at the third
+``clk_main`` edge, or the fourth if the release falls close to an edge,
+together with the first edges of both divided clocks.
+
+While ``rst_ring_n`` is low, ``ring_in_valid`` is ignored, frames in the
+forwarding line are dropped, including frames for other nodes, and
+``ring_out_valid`` is held at 0. The sample path runs on. The front end
+takes its first byte at the third ``clk_ring`` edge after ``rst_ring_n``
+rises.
+
+No port takes a transfer while the logic behind it is in reset. In
+``test_mode`` the synchronizers are bypassed and the reset pins drive the
+flops directly.
+
+5  Test mode
+============
+
+The test pins are given in the table below. All lie on the south edge.
+
+==========  ====  ======  ================================================================
+Pin         Dir.  Width   Use
+==========  ====  ======  ================================================================
+test_mode   in    1       0 in operation, 1 for scan. Opens the divided clocks' gates,
+                          selects clk_main at the clk_ring mux and bypasses the reset
+                          synchronizers.
+scan_en     in    1       1 while the chains shift. Selects the scan inputs and opens the
+                          clock gates inside the units.
+scan_in     in    8       chain inputs, bit *k* for chain *k*
+scan_out    out   8       chain outputs, each from a port register on clk_main
+==========  ====  ======  ================================================================
+
+With ``test_mode`` high every flop is clocked by ``clk_main``. The chains
+shift at 25 MHz (40 ns) with ``scan_en`` high, and every port is timed at
+40% of the period in the shift mode. A chain that passes from one clock tree
+to another does so through a lockup latch (sg13g2_dllrq_1), which is open
+while its launching clock is low and holds the bit for half a shift cycle.
+The constraints cover the modes func and shift only. No capture mode is
+constrained, so capture is expected at the shift period. No test patterns
+and no fault coverage figure come with the block.
+
+The chains and their lengths are given in the table below. The chains are to
+be balanced to within 1% of each other, and run 07 does not yet meet that.
+
+.. run 07 chain lengths
+
+Figures from run 07.
+
+======  ========  ================
+Chain   Flops     Lockup latches
+======  ========  ================
+0       1,673     0
+1       1,673     2
+2       2,123     4
+3       1,583     0
+4       1,583     0
+5       1,583     0
+6       1,582     0
+7       1,582     0
+total   13,382    6
+======  ========  ================
+
+6  Memories
+===========
+
+The block holds seven kit SRAMs: two RM_IHPSG13_2P_512x32_c2_bm_bist for the
+delay line, three RM_IHPSG13_1P_512x64_c2_bm_bist for the codes and two
+RM_IHPSG13_1P_64x64_c2_bm_bist for the parameter banks. Their test and BIST
+pins are tied inside the block as given in the table below.
+
+==========================  =========  ========================================================
+Pins                        Tie        Where
+==========================  =========  ========================================================
+A_DLY, B_DLY                1          every port, as the kit's datasheet recommends
+A_BM                        all ones   every port A, so each write stores the whole word
+A_REN                       0          two-port macros, whose port A only writes and whose
+                                       A_DOUT is left open
+B_WEN, B_DIN, B_BM          0          two-port macros, whose port B only reads
+A_BIST_EN, B_BIST_EN        0          every port, which keeps the functional pins selected
+other A_BIST_*, B_BIST_*    0          every port, clock, enables, address, data and mask
+VDDARRAY!                   VDD        every macro
+==========================  =========  ========================================================
+
+No BIST pin reaches the block's boundary, so a chip BIST controller cannot
+test the memories. The code memories can be written and read back over the
+ring, and so can each parameter bank in its turn as the standby bank. The
+single-port macros never see ``A_WEN`` and ``A_REN`` high together, so
+write-through is not used. The delay-line memories can be observed only
+through the replay-to-DAC path.
+
+Inside the block, the timing of every path that starts or ends at an SRAM
+rests on the kit's Liberty views, and the macros themselves are not
+extracted. The kit has views at the slow and fast corners, so no figure
+rests on a typical-only view. It has no view at -40 C, so the fast-corner
+figures at SRAM pins, which use the -55 C view, are estimates. The SRAM read
+paths are among the longest of ``clk_main``, with the slow view's
+clock-to-output of up to 6.6 ns in a period of 8.51 ns. The least slacks of
+these paths are given in the table below, from the routed netlist and
+parasitics of run 07 with its functional constraints.
+
+.. run 07 figures
+
+Figures from run 07.
+
+==============================  ============================  ==========  ============
+Slack or figure                 Basis                         Run 07      Standing
+==============================  ============================  ==========  ============
+setup, SRAM read to capture     slow view, 1.08 V, 125 C      +0.99 ns    kit figure
+setup, into SRAM pins           slow view, 1.08 V, 125 C      +2.30 ns    kit figure
+hold, into SRAM pins            fast view, 1.32 V, -55 C      +0.07 ns    estimate
+hold, SRAM read to capture      fast view, 1.32 V, -55 C      +1.67 ns    estimate
+SRAM clock pin insertion        pin loads of the views        section 2   kit figure
+==============================  ============================  ==========  ============
+
+7  Supply
+=========
+
+The block's supply pins are given in the table below. The values are the
+flow settings named in the first row.
+
+================  ========================================================================
+Item              Value
+================  ========================================================================
+supply pins       VDD and VSS, straps on TopMetal1 (``TM1_WIDTH``, ``TM1_PITCH``,
+                  ``TM1_OFFSET``)
+direction         south to north, over the full core height
+width             4.0 um
+pitch             75.6 um for each net, VDD 37.8 um east of VSS
+first strap       VSS, centred 13.6 um from the core's west edge
+below the pins    Metal5 straps 2.0 um wide at 75.6 um and Metal1 rails 0.44 um wide,
+                  joined by stacked vias
+memories          Metal5 straps over each macro onto its Metal4 bars, VDDARRAY! tied to
+                  VDD
+left free         TopMetal2, for the chip grid
+================  ========================================================================
+
+The static drop inside the block must stay within 2.5% of the supply, the
+block's share of the chip's drop budget.
+
+7.1  Assumed chip grid
+----------------------
+
+.. supply figures
+
+The feed points of the chip grid and the block's static drop with them are
+entered here from the chip grid's analysis.
+
+8  Host software rules
 ======================
 
-The host must load a code into a code memory before it enables a channel that
-uses it, and must not overwrite the words of a code that a channel or
-regeneration may still use. After a tracked satellite is changed, the words
-of its old code become free when the satellite's regen pending bit in status
-word 1 clears. Parameter changes are written to the standby bank and take
-effect at the epoch mark after the arm command.
+The host software must keep to the following rules.
 
-5  Power and supply
-===================
+1. Load a code into a code memory before enabling a channel that uses it,
+   and never write the words of a code that an enabled channel may still
+   use. After a tracked satellite is changed, the words of its old code
+   become free when the satellite's regen pending bit in status word 1
+   clears.
+2. Write parameters into the standby bank and arm the commit. They take
+   effect at the epoch mark after the arm. A write to any word of a channel
+   slot applies all three words of that slot, so write all three with the
+   values wanted, and set the load-phases bit only where the phases are to
+   be loaded. For a tracked satellite the written rates replace the
+   estimator's.
+3. Write a whole set of words before arming, and write no further bank word
+   until status word 1 shows the commit armed bit clear. A bank write during
+   the copy waits and belongs to the next commit.
+4. Expect a host register write to take effect within 4 slots. The loop
+   gains and the dump shift are taken in epoch slot 1, so a write within two
+   slots of an epoch mark may reach that epoch's program or the next.
+5. Send a frame that was answered not ready again. At most two requests to
+   the node can be held at once.
+6. After ``rst_main_n`` every channel is disabled and the host registers hold
+   their reset values, while the code memories and both banks keep their
+   contents. Requests sent around a main-side reset may have been dropped
+   although their answers look complete, so send them again.
+7. Read status counters as differences, and take a counter at 65,535 as
+   saturated. The epoch mark count wraps.
 
-The supply pins are the TopMetal1 stripes, to be joined by the chip's
-TopMetal2 grid. The static drop inside the block stays within 2.5% of the
-supply, which is the block's share of the chip's drop budget.
+The exact order of host requests against the block's own use of each
+resource is given in the interface specification, section 3.

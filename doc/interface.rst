@@ -20,15 +20,15 @@ West    replay_data         in     16          clk_main     input 3.8 ns
 West    replay_valid        in     1           clk_main     input 3.8 ns
 East    dac_data            out    24          clk_main     output 3.0 ns
 East    dac_valid           out    1           clk_main     output 3.0 ns
-South   clk_main            in     1           --           --
-South   rst_main_n          in     1           async        --
+South   clk_main            in     1
+South   rst_main_n          in     1           async
 South   sample_sync         in     1           clk_main     input 4.6 ns
-South   test_mode           in     1           static       --
+South   test_mode           in     1           static
 South   scan_en             in     1           clk_main     40% of the period
 South   scan_in             in     8           clk_main     40% of the period
 South   scan_out            out    8           clk_main     40% of the period
-North   clk_ring            in     1           --           --
-North   rst_ring_n          in     1           async        --
+North   clk_ring            in     1
+North   rst_ring_n          in     1           async
 North   ring_in_data        in     8           clk_ring     input 25 ns
 North   ring_in_valid       in     1           clk_ring     input 25 ns
 North   ring_out_data       out    8           clk_ring     output 22.5 ns
@@ -59,17 +59,17 @@ rule of the specification, section 6.3.
 A frame is twelve bytes, sent on twelve consecutive ``clk_ring`` cycles with
 ``ring_in_valid`` high. The bytes are given in the table below.
 
-====  ======================================================================
-Byte  Content
-====  ======================================================================
-0     hop count: 0 addresses this node; other values are decremented and
-      forwarded
-1     command: bit 7 response, bit 6 not ready, bits 5:3 reserved (0),
-      bits 2:0 opcode
-2     address, bits 15:8
-3     address, bits 7:0
-4-11  data, bits 63:56 in byte 4 to bits 7:0 in byte 11
-====  ======================================================================
+=======  ======================================================================
+Byte     Content
+=======  ======================================================================
+0        hop count, 0 for this node, any other value is decremented and
+         forwarded
+1        command, with bit 7 the response bit, bit 6 the not-ready bit, bits
+         5:3 reserved (0) and bits 2:0 the opcode
+2        address, bits 15:8
+3        address, bits 7:0
+4 to 11  data, bits 63:56 in byte 4 to bits 7:0 in byte 11
+=======  ======================================================================
 
 The commands are given in the table below. Bits of an address that a command
 does not use must be 0.
@@ -91,38 +91,208 @@ The code memory number is the engine index for synthetic engines (0 to
 ``SYNTH_ENGINES`` - 1) and 8 for the tracking code memory. A code command to
 another number is answered with the not-ready bit set and not executed.
 
-The answer leaves with byte 0 unchanged (0), byte 1 with bit 7 set (its other
-bits as received), bytes 2
-and 3 unchanged, and bytes 4 to 11 unchanged for writes and the arm command,
-or holding the word read. A frame that was not accepted leaves with bits 7
-and 6 set and its data bytes unchanged, and has no other effect. A frame that
-already has bit 7 set passes through unchanged, including its hop count.
+The answer leaves with byte 0 unchanged (0) and byte 1 with bit 7 set and its
+other bits as received. Bytes 2 and 3 are unchanged, and bytes 4 to 11 are
+unchanged for writes and the arm command, or hold the word read. A frame that
+was not accepted leaves with bits 7 and 6 set and its data bytes unchanged,
+and has no other effect. A frame that already has bit 7 set passes through
+unchanged, including its hop count.
 
 3  Ordering
 ===========
 
-Where two requests meet on one address or resource the outcome is given in
-the table below.
+The node executes host requests one at a time on the ``clk_main`` side, in
+the order of their frames. The *execute cycle* of a request is the
+``clk_main`` cycle in which it is carried out, and a write is stored at the
+edge that ends it. The execute cycle follows the last byte of the frame by
+the clock-domain crossing and by the waits given below, so the host cannot
+place it within a slot. Where the outcome depends on that place, the rule
+that the host must keep is given with it.
 
-============================================  ==========================================================
-Case                                          Outcome
-============================================  ==========================================================
-two host requests                             served in the order of their frames
-host bank write and the commit copy           the host write waits for the end of the copy and lands
-                                              after it; it belongs to the next commit
-host bank read and the commit copy            the read waits for the end of the copy and returns the
-                                              copied word, or a later host write
-arm during the copy                           applies to the next epoch mark
-two arms before an epoch mark                 one commit
-host code write and a channel fetch           order free; the host must keep to the rule of the
-of one word                                   specification, sections 5.2 and 6.3
-host register write and its use               takes effect within 4 slots of the request
-host request during ``rst_main_n``            answered not ready, not executed
-host request accepted, then ``rst_main_n``    dropped; answered with the response bit set,
-                                              not-ready clear and the data bytes unchanged
-host request and ``rst_ring_n``               a request already issued completes on the main side;
-                                              it is not answered
-============================================  ==========================================================
+Slots, phases, epoch slots and block starts are as in the specification,
+section 2.2. *NCH* is the number of channel slots, 12 with two engines. The
+*commit start* is the phase 0 cycle of epoch slot 0 at an epoch mark, when
+the commit is armed and no copy is running. The *copy* runs from the commit
+start to the end of phase 1 of epoch slot NCH, which is 50 ``clk_main``
+cycles with two engines.
+
+3.1  Requests
+-------------
+
+The order of requests at the node is given in the table below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+two host requests                   Executed in the order of their frames. Each sees the
+                                    effect of every earlier one.
+request while two are held          A request that arrives while one request waits in the
+                                    crossing and one in the buffer is answered not ready and
+                                    is not executed.
+status or register read             Not delayed by the commit copy.
+==================================  ==========================================================
+
+3.2  Parameter banks and commit
+-------------------------------
+
+Requests meet the commit on the parameter banks, the arm and the update
+flags. The outcomes are given in the table below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+bank write, no copy                 Stored in the standby bank. It sets the update flag of its
+                                    channel slot.
+bank write before commit start      Stored in the bank that becomes active, so it belongs to
+                                    this commit.
+bank write during the copy          Waits, and is executed in phase 2 of epoch slot NCH, after
+                                    the copy has written the word. It belongs to the next
+                                    commit.
+bank read before commit start       Returns the standby word as written.
+bank read during the copy           Waits as a write does, and returns the copied word.
+arm before commit start             Commits at this epoch mark.
+arm during the copy                 Stays set and commits at the next epoch mark.
+two arms before a mark              One commit.
+epoch mark, not armed               No commit. The banks and the update flags are unchanged.
+epoch mark during the copy          No commit, and an arm stays set for the next mark. The
+                                    copy starts again at slot 0 of the new epoch. This needs
+                                    an epoch shorter than NCH + 1 slots.
+update flag of slot *c*             Read and cleared by the copy in phase 0 of epoch slot *c*.
+                                    A host write never meets it, because bank writes wait for
+                                    the end of the copy.
+flagged channel slot                All three words of the slot apply, including words that
+                                    the host did not rewrite. A synthetic slot applies in
+                                    epoch slot *c* + 2, a tracked-satellite slot at the next
+                                    block start.
+host parameters, estimator result   At one block start the host parameters replace the
+                                    estimator's rates and amplitude for that satellite, as in
+                                    the specification, section 6.2.
+==================================  ==========================================================
+
+To place a set of words in one commit, the host writes the whole set, arms,
+and writes no further bank word until status word 1 shows the commit armed
+bit clear.
+
+3.3  Code memories
+------------------
+
+Each code memory serves one access in a cycle. The outcomes when a host
+access meets the engines' fetches are given in the table below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+synthetic engine, host and fetch    The fetch takes the memory cycle. The host access, raised
+                                    in the cycle after its execute cycle, takes the first
+                                    cycle without a fetch, idle cycles included, at most 16
+                                    cycles later (the specification, section 5.2).
+tracking memory, host and fetches   Granted in turn. After a tracking access the order is
+                                    regeneration, host, tracking. After a regeneration access
+                                    it is host, tracking, regeneration, and after a host
+                                    access tracking, regeneration, host. A requester is not
+                                    granted again in the two cycles after its grant. The
+                                    host's request is raised in the cycle after its execute
+                                    cycle and is granted at most 2 cycles later, behind at
+                                    most one tracking and one regeneration access.
+host write, fetch of that word      Never in one cycle. A fetch granted before the write's
+                                    memory cycle returns the old word, and one granted after
+                                    it returns the new word. On a synthetic engine a fetch
+                                    asked for in the same cycle as the write goes first and
+                                    returns the old word.
+host write, word in use             Order free. The host must not write a word that an enabled
+                                    channel may use in the next 2 slots (the specification,
+                                    section 5.2), nor a tracked word while its satellite's
+                                    regen pending bit is set (section 6.3).
+host code read and fetches          Returns the word as stored in its own memory cycle, after
+                                    every earlier host write. Fetches do not change it.
+host code access, answer            The data is taken 2 cycles after the host's memory cycle.
+==================================  ==========================================================
+
+3.4  Host registers
+-------------------
+
+The outcomes of register writes against the units that use the registers are
+given in the table below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+register write                      Executed in the first phase 0 or phase 2 cycle of a
+                                    running slot, so idle cycles and phases 1 and 3 are
+                                    skipped. It takes effect within 4 slots of the request.
+register read                       Executed at once. It returns the value of every earlier
+                                    write.
+gain *G* stored in slot *n*         DAC samples of slot *n* + 2 onward use the new gain, and
+                                    samples up to slot *n* + 1 the old one. I and Q of one
+                                    sample always share one gain.
+loop gains and dump shift           The estimator takes register 1 at the ``clk_main`` edge
+                                    that starts phase 2 of epoch slot 1, in an epoch whose
+                                    dump is taken. A value stored up to the end of phase 0 of
+                                    epoch slot 1 is used by that epoch's program, and a value
+                                    stored later by the next program.
+one write to register 1             Its four fields change together, so a program never mixes
+                                    old and new values of one write.
+==================================  ==========================================================
+
+3.5  Status
+-----------
+
+The outcomes of status reads against the updates of the status fields are
+given in the table below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+status read                         The word is taken at the end of the execute cycle from the
+                                    fields as they stand in that cycle. An update made at that
+                                    same edge is seen by the next read. All fields of one word
+                                    come from one cycle.
+counter updates                     The re-phase counter changes at the edge that ends the
+                                    sync cycle, the strobe counters at the edge that ends
+                                    phase 3 of the slot, the dropped-epoch counter at the edge
+                                    that ends phase 0 of epoch slot 0 and the epoch mark count
+                                    at the edge that ends phase 1 of epoch slot 0.
+16-bit counters                     Saturate at 65,535 and hold until ``rst_main_n``.
+epoch mark count                    Wraps at 2^32.
+snapshot store overflow             Sticky. Set at the block start whose snapshot is lost and
+                                    cleared only by ``rst_main_n``.
+commit armed                        Set at the end of the arm's execute cycle and cleared at
+                                    the commit start. A read after an arm shows it set until
+                                    the commit starts.
+copy in progress, active bank       Copy in progress is set at the commit start and cleared at
+                                    the end of phase 1 of epoch slot NCH. The active bank
+                                    changes at the commit start. After an arm during the copy,
+                                    commit armed and copy in progress are both set.
+regen pending                       Set and cleared as in the specification, section 6.3.
+==================================  ==========================================================
+
+3.6  Resets
+-----------
+
+The outcomes of host requests against either reset are given in the table
+below.
+
+==================================  ==========================================================
+Case                                Outcome
+==================================  ==========================================================
+request during ``rst_main_n``       Answered not ready and not executed. This holds for every
+                                    frame whose last byte arrives while the ring side sees the
+                                    main side in reset, which is from at most two ``clk_ring``
+                                    edges after ``rst_main_n`` falls to at most four edges
+                                    after it rises. A frame accepted just before is handled as
+                                    in the next row.
+accepted request, ``rst_main_n``    Dropped if it has not been executed, in the buffer or in
+                                    the crossing. A memory write executed before the reset
+                                    stays stored, since SRAM contents are kept. Either way it
+                                    is answered with the response bit set, the not-ready bit
+                                    clear and its data bytes unchanged.
+request and ``rst_ring_n``          A request already executed, or a code access whose memory
+                                    request has been raised, completes on the main side. A
+                                    request still waiting, for the copy or in the crossing, is
+                                    dropped. Neither is answered.
+frames and ``rst_ring_n``           Frames in the forwarding line are dropped and
+                                    ``ring_out_valid`` is held at 0.
+==================================  ==========================================================
 
 4  Host registers
 =================
@@ -136,7 +306,7 @@ Address  Bits    Reset  Name             Function
 0        63:12   0      reserved
 1        17:0    0      carrier gain     Kc, two's complement
 1        35:18   0      code gain        Kk, two's complement
-1        52:36   0      amplitude gain   Ka, unsigned; 0 keeps the host amplitude
+1        52:36   0      amplitude gain   Ka, unsigned, where 0 keeps the host amplitude
 1        53      0      reserved
 1        57:54   0      dump shift       S
 1        63:58   0      reserved
