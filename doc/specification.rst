@@ -153,6 +153,11 @@ parameter bank is bank 0, the commit is unarmed, every counter is zero and
 the host registers hold their reset values. While ``rst_main_n`` is asserted
 the ring front end keeps forwarding frames for other nodes and answers frames
 addressed to this node with the not-ready bit set, without executing them.
+The front end learns of the reset through its two-flop indication, so a
+frame whose last byte arrives in the first two ``clk_ring`` cycles after
+``rst_main_n`` falls is still accepted. Such a request, like any request that
+the reset finds accepted, is dropped and answered with the response bit set,
+the not-ready bit clear and its data bytes unchanged.
 
 ``rst_ring_n`` resets the ring front end. Frames in progress are dropped and
 ``ring_out_valid`` is held at 0. The sample path is not affected.
@@ -548,9 +553,14 @@ parameters. The update flags are cleared as the sequencer reads each slot and
 by ``rst_main_n``.
 
 Host writes and reads of the standby bank wait until the copy has finished.
-This order is fixed: a host write during the copy lands after the copy and
-is part of the next commit. An arm command that arrives during the copy
-applies to the next epoch mark.
+The copy starts in the cycle that swaps the banks. This order is fixed: a
+host write during the copy lands after the copy and is part of the next
+commit. An arm command that arrives during the copy, or in the cycle that
+starts it, applies to the next epoch mark.
+
+An epoch mark that comes while the copy still runs, which needs an epoch of
+NCH slots or fewer, swaps nothing. The commit stays armed and the copy
+starts again from slot 0 of the new epoch.
 
 9.4  Code memory access
 -----------------------
