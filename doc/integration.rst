@@ -319,10 +319,36 @@ block's share of the chip's drop budget.
 7.1  Assumed chip grid
 ----------------------
 
+The block's static drop is computed with the chip's TopMetal2 grid assumed
+as below, since the chip grid is not yet drawn. The stripes run west to
+east over the whole block, one VDD and one VSS stripe in each 180 um, and
+land on every TopMetal1 strap of their net that they cross. Each such
+crossing is one feed point of the sign-off configuration's power sources,
+listed by scripts/power_sources.py from the routed DEF.
+
+========================  ==========================================
+Item                      Assumption
+========================  ==========================================
+stripe layer, direction   TopMetal2, west to east
+pitch for each net        180 um
+VDD stripe centres        y = 45 um + n x 180 um from the die's south
+                          edge
+VSS stripe centres        y = 135 um + n x 180 um
+feed points               297 on VDD, 264 on VSS
+========================  ==========================================
+
 .. supply figures
 
-The feed points of the chip grid and the block's static drop with them are
-entered here from the chip grid's analysis.
+A chip grid with a wider pitch or fewer stripes over the block feeds fewer
+points and gives a larger drop than the figure below. With the sign-off
+run's workload power, the static drop is given in the table below against
+the specification's 2.5% per rail.
+
+==========  ============  ===========  ==========
+Run         Power         Worst drop   Limit
+==========  ============  ===========  ==========
+08          68.9 mW       0.13%        2.5%
+==========  ============  ===========  ==========
 
 8  Host software rules
 ======================
