@@ -130,8 +130,26 @@ $(BUILD)/scan_stitch/$(DESIGN_TOP).odb: $(BUILD)/scan_stitch/$(DESIGN_TOP).def
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).def
 $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).def
 
+# Hand-off constraints, one session for each mode. The func session also
+# writes the constraints of the timing views.
+HANDOFF_MODES  = func shift
+HANDOFF_SDC    = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/finish/$(DESIGN_TOP)_$(mode).sdc)
+MODE_SDC_func  = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
+
+# handoff_sdc_rule mode, further files that the session writes
+define handoff_sdc_rule
+$(BUILD)/finish/$(DESIGN_TOP)_$(1).sdc $(2) &: $(BUILD)/finish/$(DESIGN_TOP).def flow/handoff_sdc.tcl \
+    $(SDC_FILES) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SHIFT_SDC_FILE))*.tcl)
+	@HANDOFF_MODE=$(1) MODE_SDC=$(MODE_SDC_$(1)) FINISH_DIR=$(BUILD)/finish \
+	  STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb $$(PNR_RUN) flow/handoff_sdc.tcl \
+	  > $(BUILD)/finish/sdc_$(1)_log.txt 2>&1 || (tail -30 $(BUILD)/finish/sdc_$(1)_log.txt; exit 1)
+endef
+$(eval $(call handoff_sdc_rule,func,$(BUILD)/finish/$(DESIGN_TOP)_views.sdc))
+$(eval $(call handoff_sdc_rule,shift,))
+
 define view_rule
-$(BUILD)/finish/$(DESIGN_TOP)_$(1).lib: $(BUILD)/finish/$(DESIGN_TOP).def flow/views.tcl
+$(BUILD)/finish/$(DESIGN_TOP)_$(1).lib: $(BUILD)/finish/$(DESIGN_TOP)_views.sdc flow/views.tcl
 	@VIEW_CORNER=$(1) FINISH_DIR=$(BUILD)/finish STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb \
 	  STAGE_OUT=$(BUILD)/finish $$(PNR_RUN) flow/views.tcl > $(BUILD)/finish/views_$(1)_log.txt 2>&1 || \
 	  (tail -30 $(BUILD)/finish/views_$(1)_log.txt; exit 1)
@@ -148,7 +166,7 @@ gds: $(GDS_FILE)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/finish/$(DESIGN_TOP)_$(corner).lib)
 
-handoff: gds views
+handoff: gds views $(HANDOFF_SDC)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -360,8 +378,18 @@ clock_report: $(ROUTED_DEF)
 	done; \
 	cat $(OWN_DIR)/clock/slow.txt $(OWN_DIR)/clock/fast.txt > $(OWN_DIR)/clock/clock_report.txt \
 	  2>/dev/null; \
-	echo "clock_report: slow $$(tail -1 $(OWN_DIR)/clock/slow.txt 2>/dev/null)," \
-	  "fast $$(tail -1 $(OWN_DIR)/clock/fast.txt 2>/dev/null)"; exit $$status
+	verdict=PASS; summary=; \
+	for corner in slow fast; do \
+	  line=$$(tail -1 $(OWN_DIR)/clock/$$corner.txt 2>/dev/null); \
+	  case "$$line" in \
+	    *" passed, 0 failed") ;; \
+	    *" passed, "*" failed") verdict=FAIL ;; \
+	    *) line="no report"; verdict=FAIL ;; \
+	  esac; \
+	  summary="$$summary$${summary:+; }$$corner $$line"; \
+	done; \
+	test $$status -eq 0 || verdict=FAIL; \
+	echo "clock_report: $$verdict ($$summary)"; test $$verdict = PASS
 
 # The bad case slows one leaf of clk_half; the item that it names must fail.
 clock_report_bad: $(ROUTED_DEF)
@@ -409,6 +437,88 @@ check_floorplan_routed: $(ROUTED_DEF)
 	@python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.mk \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(OWN_DIR)/floorplan_routed.txt; status=$$?; \
 	  cat $(OWN_DIR)/floorplan_routed.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off check and reports for the run record
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff_check handoff_check_bad reports
+
+STA            = sta
+HANDOFF_FILES  = $(foreach mode,$(HANDOFF_MODES),$(ROUTED_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),$(ROUTED_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                 $(ROUTED_DIR)/$(DESIGN_TOP).lef
+HANDOFF_VIEWS  = $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(ROUTED_DIR)/$(DESIGN_TOP)_$(corner).lib)
+HANDOFF_CASES  = $(sort $(wildcard tests/cases/handoff_*))
+
+# handoff_check_run folder, inputs
+handoff_check_run = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --netlist $(ROUTED_NETLIST) \
+  --spef $(ROUTED_SPEF) --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --sta $(STA) \
+  --jobs $(THREADS) --out $(1) $(2)
+
+# Each constraints file is read alone on the routed netlist, Liberty and
+# parasitics, and its slack is held to that of the project's constraints.
+handoff_check: $(ROUTED_DEF) $(HANDOFF_FILES)
+	@$(call handoff_check_run,$(OWN_DIR)/handoff,--lef $(ROUTED_DIR)/$(DESIGN_TOP).lef $(HANDOFF_VIEWS) \
+	  --mode func $(ROUTED_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_FILE) \
+	  --mode shift $(ROUTED_DIR)/$(DESIGN_TOP)_shift.sdc $(SHIFT_SDC_FILE))
+
+# Each bad case names the item that must refuse it in a line 'expect:'. A
+# case in SDC stands for the func constraints, a LEF for the abstract and a
+# Liberty file for the fast view.
+handoff_check_bad: $(ROUTED_DEF) $(ROUTED_DIR)/$(DESIGN_TOP)_slow.lib
+	@test -n "$(HANDOFF_CASES)" || (echo "no hand-off cases in tests/cases"; exit 1)
+	@mkdir -p $(OWN_DIR)/handoff_bad
+	@for bad in $(HANDOFF_CASES); do \
+	  check=$$(sed -n 's/^\(#\|\/\*\) expect: *\([^*]*[^ *]\).*/\2/p' $$bad); \
+	  folder=$(OWN_DIR)/handoff_bad/$$(basename $$bad); \
+	  case $$bad in \
+	    *.sdc) inputs="--mode func $$bad $(SDC_FILE)" ;; \
+	    *.lef) inputs="--lef $$bad" ;; \
+	    *.lib) inputs="--liberty slow $(ROUTED_DIR)/$(DESIGN_TOP)_slow.lib --liberty fast $$bad" ;; \
+	    *) echo "handoff_check_bad: no use for $$bad"; exit 1 ;; \
+	  esac; \
+	  if $(call handoff_check_run,$$folder,$$inputs) > $$folder.txt 2>&1; then \
+	    echo "handoff_check passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " $$folder.txt; then \
+	    echo "handoff_check did not refuse $$bad on '$$check': $$folder.txt"; exit 1; \
+	  fi; \
+	  grep "^FAIL  $$check " $$folder.txt; \
+	  echo "handoff_check refused $$bad on $$check, as it must"; \
+	done
+
+REPORTS_DIR = runs/reports
+
+# The clock and crossing reports of a routed build, each under a line that
+# names its source, to be kept with the run record: make reports RUN=09.
+# A report that fails its own items is still copied.
+reports:
+	@test -n "$(RUN)" || (echo "reports: name the run, as in make reports RUN=09"; exit 1)
+	@mkdir -p $(REPORTS_DIR) $(OWN_DIR)
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	git diff --quiet HEAD -- || commit="$$commit with uncommitted changes"; \
+	status=0; \
+	$(MAKE) --no-print-directory clock_report > $(OWN_DIR)/reports_clock.txt 2>&1; \
+	verdict=$$(tail -1 $(OWN_DIR)/reports_clock.txt); \
+	if grep -q '^Clock report, slow corner' $(OWN_DIR)/clock/clock_report.txt 2>/dev/null && \
+	   grep -q '^Clock report, fast corner' $(OWN_DIR)/clock/clock_report.txt; then \
+	  { echo "Generated by make clock_report (scripts/clock_report.tcl), run $(RUN), commit $$commit"; \
+	    echo; cat $(OWN_DIR)/clock/clock_report.txt; echo; echo "$$verdict"; } \
+	    > $(REPORTS_DIR)/clock_report.txt; \
+	  echo "reports: $(REPORTS_DIR)/clock_report.txt, $$verdict"; \
+	else \
+	  echo "reports: no clock report of both corners: $(OWN_DIR)/reports_clock.txt"; status=1; \
+	fi; \
+	$(MAKE) --no-print-directory crossing_report > $(OWN_DIR)/reports_crossing.txt 2>&1; \
+	if grep -q '^Crossing report, corners slow and fast' $(OWN_DIR)/crossing/crossing_report.txt \
+	    2>/dev/null; then \
+	  { echo "Generated by make crossing_report (scripts/crossing_report.tcl), run $(RUN), commit $$commit"; \
+	    echo; cat $(OWN_DIR)/crossing/crossing_report.txt; } > $(REPORTS_DIR)/crossing_report.txt; \
+	  echo "reports: $(REPORTS_DIR)/crossing_report.txt, $$(tail -1 $(OWN_DIR)/crossing/crossing_report.txt)"; \
+	else \
+	  echo "reports: no crossing report of both corners: $(OWN_DIR)/reports_crossing.txt"; status=1; \
+	fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

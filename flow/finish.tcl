@@ -4,8 +4,6 @@
 
 source [file dirname [info script]]/setup.tcl
 read_stage
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 setup_layers
 
 set out  $::env(STAGE_OUT)
@@ -41,27 +39,3 @@ write_spef $base.spef
 # Every layer that the block uses is blocked over its whole area, so the
 # chip routes across it on TopMetal2 alone.
 write_abstract_lef -bloat_occupied_layers $base.lef
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-write_sdc $base.sdc
-
-# The timing views are written without the port drivers, which name the
-# slow library and would count its delay into every arc of either view.
-set constraints [open $base.sdc]
-set views [open ${base}_views.sdc w]
-set dropped 0
-foreach line [split [read $constraints] \n] {
-  if {[string match set_driving_cell* [string trim $line]]} {
-    incr dropped
-    continue
-  }
-  puts $views $line
-}
-close $constraints
-close $views
-if {!$dropped} {
-  error "finish: no set_driving_cell in $base.sdc to leave out of the views"
-}

@@ -280,6 +280,9 @@ foreach launch $related_clocks {
   }
 }
 
+puts $report ""
+puts $report "A dash marks a pair of clocks without a path between them."
+
 # ----------------------------------------------------------------------------
 # Exceptions that apply
 # ----------------------------------------------------------------------------
