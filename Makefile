@@ -526,15 +526,18 @@ reports:
 
 SIGNOFF_OUT    = $(BUILD)/signoff/full
 SIGNOFF_LOG    = $(BUILD)/signoff/full_log.txt
-OWN_CHECKS     = scan_shift reset_state clock_report crossing_report check_floorplan_routed
+OWN_CHECKS     = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
+                 handoff_check
 OWN_BAD_CHECKS = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
-                 check_floorplan_bad
+                 check_floorplan_bad handoff_check_bad
+SIGNOFF_FLAGS ?=
 EXCERPT_DIR    = runs/signoff
 
-# The layout and views are built first. Every check then runs, even after
-# one fails, and the target fails at the end if any did.
+# The layout and hand-off views are built first. Every check then runs, even
+# after one fails, and the target fails at the end if any did. A run that
+# moves the recorded figures takes SIGNOFF_FLAGS=--record.
 signoff:
-	$(MAKE) gds views
+	$(MAKE) handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -o 'signoff run.*'; then \
 	  echo "another sign-off run is going on; wait for it"; exit 1; \
 	fi
@@ -542,7 +545,7 @@ signoff:
 	@status=0; \
 	echo "signoff: $(SIGNOFF_LOG)"; \
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) \
-	  -j $(THREADS) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	  -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOG); \
 	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.txt 2>&1; code=$$?; \

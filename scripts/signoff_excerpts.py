@@ -114,6 +114,11 @@ def floorplan_excerpt(folder):
     return matching(read_lines(path), r"^(PASS|FAIL|ERROR)  |passed, ", path)
 
 
+def handoff_excerpt(folder):
+    path = os.path.join(folder, "handoff_check.txt")
+    return matching(read_lines(path), r"^(PASS|FAIL)  |passed, ", path)
+
+
 def checks_excerpt(folder, checks):
     """Each target's exit status and its last line of its own."""
     text = [f"{'target':<24} {'exit':>4}  last line"]
@@ -147,6 +152,7 @@ def main():
         "clock_report.txt": lambda: clock_excerpt(args.own),
         "crossing_report.txt": lambda: crossing_excerpt(args.own),
         "floorplan_routed.txt": lambda: floorplan_excerpt(args.own),
+        "handoff_check.txt": lambda: handoff_excerpt(args.own),
         "targets.txt": lambda: checks_excerpt(args.own, args.checks),
     }
     os.makedirs(args.out, exist_ok=True)
