@@ -31,8 +31,11 @@ Die (core margins 10.08 um and 11.34 um)        2,480.16 x 1,561.14 um
 ==============================================  ==============
 
 The core edges lie on the 0.48 um site grid and the 3.78 um row grid, so the
-cell pins fall on the routing tracks. The outline is fixed again from the
-area of the first routed pass.
+cell pins fall on the routing tracks. This outline served the runs up to the
+RTL freeze. The outline of the block since then is the one derived in
+section 7 from the area of the first routed pass, a core of 2,488.80 x
+1,557.36 um in a die of 2,508.96 x 1,580.04 um, which the limits hold as a
+die area of 3,888,000 to 4,034,000 um2.
 
 2  Memories
 ===========
@@ -174,7 +177,17 @@ The static drop must stay within 2.5% of the supply.
 After the floorplan every ``sg13g2_dfrbp*`` flop is replaced by its scan twin
 ``sg13g2_sdfrbp*`` under the same name. The scan enable is taken from
 ``scan_en``, and each scan input is tied to the flop's own output until the
-chains are stitched by place after global placement.
+chains are stitched after global placement.
+
+The stitcher orders the flops by location and cuts the order into eight
+chains of equal length, one for each ``scan_in`` and ``scan_out`` pair. The
+two stages of a synchronizer stay together and in order, and a chain never
+ends on a first stage. Where a chain passes from one clock to another, a
+lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) is placed between
+the two flops. A run of flops on one divided clock or on ``clk_ring`` that
+would cross a cut moves whole to the nearer side, so the chains differ by
+at most one flop. The shift clock is ``clk_main`` at 40 ns, and the longest
+chain sets the shift length.
 
 Placement aims at a density of 0.60 (``PLACE_DENSITY``). Ports are buffered,
 and ``scan_en`` gets its buffer tree in the electrical repair after global
@@ -183,10 +196,12 @@ placement, although the functional constraints hold it at 0.
 6  Checks
 =========
 
-The floorplan check (``make check_floorplan``) reads the placed DEF, the
-settings and the LEF files, and holds them to the rules in the table below.
-A missing input or a line that it cannot read fails the check, and
-``make check_floorplan_bad`` shows it refusing a bad case.
+The floorplan check (``make check_floorplan``) reads the placed DEF with its
+stitched chains, the settings and the LEF files, and holds them to the rules
+in the table below. A missing input or a line that it cannot read fails the
+check, and ``make check_floorplan_bad`` shows it refusing a bad floorplan
+and one bad chain case for each scan rule (``tests/cases/scan_chain_*``).
+The same check runs on the routed DEF in ``make signoff``.
 
 ==================  ============================================================
 Check               Rule
@@ -201,6 +216,11 @@ macro_arrangement   every memory faces and stands as in section 2
 pin_edges           every signal pin on its edge of section 3
 routing_layers      signal layers within Metal1 to TopMetal1, up to TopMetal1
 pin_layers          no pin or track above TopMetal1, supply pins on TopMetal1
+scan_chains         each chain runs from ``scan_in[k]`` to ``scan_out[k]``
+scan_cover          every scan flop is on a chain
+scan_balance        the longest chain at most 1% longer than the shortest, in
+                    flops, lockup latches not counted
+scan_sync_order     each synchronizer's first stage is followed by its second
 ==================  ============================================================
 
 The flow check (``make check_flow``) reads the placed DEF, the libraries and
@@ -267,3 +287,9 @@ Utilization in that core                        52.94%
 Die (core margins 10.08 um and 11.34 um)        2,508.96 x 1,580.04 um
 Die area                                        3,964,257 um2
 ==============================================  ==============
+
+On this outline the memories keep the arrangement and halos of section 2,
+and the channels between them and the pin spans of section 3 scale with the
+core. The floorplan check passes every rule on the stitched and on the
+routed layout of run 11, at 52.60% routed utilization, and global routing
+of run 11 ends with no overflow.
