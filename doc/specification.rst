@@ -670,3 +670,16 @@ The RTL is frozen as of commit a917251, after the first routed pass and
 its whole sign-off run. From then on an RTL change needs a reason from a
 sign-off or layout report, a review finding or a failing test, and each such
 change is recorded in runs/ with its cause.
+
+The changes after the freeze are given in the table below.
+
+==============================  ===============================  ==================================
+Change                          Reason                           Record
+==============================  ===============================  ==================================
+divided clocks by clock gates   clock report of run 07: the      runs, record 05; design review,
+in place of divider flops and   divider flops outside the        D1 to D4
+shift-mode muxes                ``clk_main`` window
+``clk_qtr`` gate enable before  review finding D1                runs, record 05
+phase 0 only, assertions on
+the divided periods
+==============================  ===============================  ==================================
