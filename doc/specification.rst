@@ -676,10 +676,10 @@ The changes after the freeze are given in the table below.
 ==============================  ===============================  ==================================
 Change                          Reason                           Record
 ==============================  ===============================  ==================================
-divided clocks by clock gates   clock report of run 07: the      runs, record 05; design review,
-in place of divider flops and   divider flops outside the        D1 to D4
+divided clocks by clock gates   clock report of run 07: the      run record "Runs 08 to 11";
+in place of divider flops and   divider flops outside the        design review, D1 to D4
 shift-mode muxes                ``clk_main`` window
-``clk_qtr`` gate enable before  review finding D1                runs, record 05
+``clk_qtr`` gate enable before  review finding D1                run record "Runs 08 to 11"
 phase 0 only, assertions on
 the divided periods
 ==============================  ===============================  ==================================

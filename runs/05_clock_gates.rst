@@ -1,9 +1,9 @@
 ..  ===========================================================================
-..  05_clock_gates.rst : divided clocks by clock gates, runs 08 to 10
+..  05_clock_gates.rst : divided clocks by clock gates, runs 08 to 11
 ..  ===========================================================================
 
 =========================================
-Runs 08 to 10: divided clocks by gates
+Runs 08 to 11: divided clocks by gates
 =========================================
 
 1  Cause
