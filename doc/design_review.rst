@@ -78,8 +78,8 @@ C1    high      A commit that changes only synthetic        An update flag per c
 C2    medium    A second ring write arriving while the      A one-frame request buffer; the 40-cycle    bench run ``ring``
                 first waits for the commit copy was lost.   forwarding delay covers a read queued
                                                             behind a blocked write.
-C3    medium    A reset of the ring side alone could look   Toggles delayed two cycles past the reset   bench run ``ring_reset``
-                like a new request and write a memory.      indication and ignored while it is active;
+C3    medium    A reset of the ring side alone could look   Toggles delayed two cycles past the reset   bench runs ``ring_reset``,
+                like a new request and write a memory.      indication and ignored while it is active;  ``main_reset`` and ``capture``
                                                             crossing data registers unreset; minimum
                                                             reset lengths stated.
 C4    medium    A gated engine kept adding its last sum     The gate stays open until zero sums have    bench run ``code``
@@ -107,12 +107,13 @@ D1    high      The ``clk_qtr`` gate's enable was high      The enable is high o
                 before phases 0 and 1, so ``clk_qtr`` rose  Assertions bound each divided period and    unit, on in every bench run;
                 twice per slot, 8.51 ns apart, and a host   tie ``clk_qtr`` edges to ``clk_half``       clock report of run 09
                 register change in phase 1 met a            edges.
-                ``clk_qtr`` edge. The bench did not see it.
+                ``clk_qtr`` edge. The bench did not see
+                it.
 D2    medium    Section 2.2 still gave the divider flops'   Section 2.2 states the rising edges and     specification
                 high phases, which contradicts the gates'   the one-half-cycle pulses.
                 pulses.
 D3    low       The specification called the gate's         The setup check of the gate's enable is     clock report and sign-off
-                insertion delay free; the setup check of    named as its only bound.                    slack of run 09
+                insertion delay free; the setup check of    named as its only bound.                    slack of run 12
                 its enable still bounds it.
 D4    low       The rule of section 12 was written against  Rule kept; its reason restated for netlist  sign-off gate simulation
                 a simulator race that the gates remove in   simulation without delays.
