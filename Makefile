@@ -538,8 +538,9 @@ EXCERPT_DIR    = runs/signoff
 # moves the recorded figures takes SIGNOFF_FLAGS=--record.
 signoff:
 	$(MAKE) handoff
-	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -o 'signoff run.*'; then \
-	  echo "another sign-off run is going on; wait for it"; exit 1; \
+	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
+	    grep -o 'signoff run.*'; then \
+	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
 	@status=0; \
