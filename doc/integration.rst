@@ -103,21 +103,20 @@ this block and of its neighbours with matched delay. Inside the block every
 ``clk_main`` sink must lie in one band of 0.6 ns, and every divided sink
 within 0.6 ns of the ``clk_main`` registers that it exchanges data with.
 
-The measured insertion delays are given in the table below. Run 07 was built
-with divider flops in place of the clock gates.
+The measured insertion delays are given in the table below.
 
-.. run 07 figures
+.. run 13 figures
 
-Figures from run 07.
+Figures from run 13, from the project's clock report on the routed layout.
 
 ==========================  ========  ==============  ==============
 Sinks                       Count     Slow (ns)       Fast (ns)
 ==========================  ========  ==============  ==============
-clk_main registers          12,044    2.09 to 2.39    0.90 to 1.03
-clk_main SRAM clock pins    9         1.93 to 2.14    0.83 to 0.93
-clk_half registers          403       2.50 to 2.53    1.07 to 1.09
-clk_qtr registers           151       2.49 to 2.54    1.08 to 1.10
-clk_ring registers          790       0.96 to 1.02    0.41 to 0.43
+clk_main registers          12,044    2.30 to 2.48    1.00 to 1.09
+clk_main SRAM clock pins    9         2.11 to 2.22    0.91 to 0.96
+clk_half registers          403       2.30 to 2.33    0.99 to 1.01
+clk_qtr registers           151       2.60 to 2.63    1.13 to 1.14
+clk_ring registers          790       0.94 to 0.97    0.40 to 0.41
 ==========================  ========  ==============  ==============
 
 3  Port timing
@@ -218,24 +217,25 @@ The constraints cover the modes func and shift only. No capture mode is
 constrained, so capture is expected at the shift period. No test patterns
 and no fault coverage figure come with the block.
 
-The chains and their lengths are given in the table below. The chains are to
-be balanced to within 1% of each other, and run 07 does not yet meet that.
+The chains and their lengths are given in the table below. The stitcher
+balances them to within one flop, so the longest chain sets 1,673 shift
+cycles.
 
-.. run 07 chain lengths
+.. run 13 chain lengths
 
-Figures from run 07.
+Figures from run 13.
 
 ======  ========  ================
 Chain   Flops     Lockup latches
 ======  ========  ================
 0       1,673     0
 1       1,673     2
-2       2,123     4
-3       1,583     0
-4       1,583     0
-5       1,583     0
-6       1,582     0
-7       1,582     0
+2       1,673     4
+3       1,673     0
+4       1,673     0
+5       1,673     0
+6       1,672     0
+7       1,672     0
 total   13,382    6
 ======  ========  ================
 
@@ -275,18 +275,19 @@ figures at SRAM pins, which use the -55 C view, are estimates. The SRAM read
 paths are among the longest of ``clk_main``, with the slow view's
 clock-to-output of up to 6.6 ns in a period of 8.51 ns. The least slacks of
 these paths are given in the table below, from the routed netlist and
-parasitics of run 07 with its functional constraints.
+parasitics of run 13 with its handed-off functional constraints, one
+OpenSTA session for each corner.
 
-.. run 07 figures
+.. run 13 figures
 
-Figures from run 07.
+Figures from run 13.
 
 ==============================  ============================  ==========  ============
-Slack or figure                 Basis                         Run 07      Standing
+Slack or figure                 Basis                         Run 13      Standing
 ==============================  ============================  ==========  ============
-setup, SRAM read to capture     slow view, 1.08 V, 125 C      +0.99 ns    kit figure
-setup, into SRAM pins           slow view, 1.08 V, 125 C      +2.30 ns    kit figure
-hold, into SRAM pins            fast view, 1.32 V, -55 C      +0.07 ns    estimate
+setup, SRAM read to capture     slow view, 1.08 V, 125 C      +1.03 ns    kit figure
+setup, into SRAM pins           slow view, 1.08 V, 125 C      +4.03 ns    kit figure
+hold, into SRAM pins            fast view, 1.32 V, -55 C      +0.17 ns    estimate
 hold, SRAM read to capture      fast view, 1.32 V, -55 C      +1.67 ns    estimate
 SRAM clock pin insertion        pin loads of the views        section 2   kit figure
 ==============================  ============================  ==========  ============
@@ -347,7 +348,7 @@ the specification's 2.5% per rail.
 ==========  ============  ===========  ==========
 Run         Power         Worst drop   Limit
 ==========  ============  ===========  ==========
-08          68.9 mW       0.13%        2.5%
+13          68.3 mW       0.13%        2.5%
 ==========  ============  ===========  ==========
 
 8  Host software rules

@@ -7,3 +7,9 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 05,full,2460x1540,route,1.063,0.000,-0.054,0,0,47898,1187610,53.91,-
 06,full,2460x1540,route,0.979,0.000,0.050,0,0,48338,1190597,53.99,-
 07,full,2460x1540,route,0.966,0.000,-0.019,0,0,48387,1191776,54.02,0.07
+08,full,2488.8x1557.4,route,1.089,0.000,0.034,0,0,-,1192504,-,0.13
+09,full,2488.8x1557.4,route,1.020,0.000,0.043,-,-,-,-,-,-
+10,full,2488.8x1557.4,route,0.998,0.000,0.057,-,-,-,-,-,-
+11,full,2488.8x1557.4,route,-,-,-,0,-,-,-,52.60,-
+12,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+13,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13

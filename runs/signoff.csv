@@ -2,18 +2,18 @@ name,figure,value
 maritime_cmb,bench_cycles_per_sample,4
 maritime_cmb,bench_latency_samples,2052
 maritime_cmb,bench_latency_spread_samples,0
-maritime_cmb,cell_area_um2,1.19917e+06
-maritime_cmb,core_area_um2,3.78461e+06
-maritime_cmb,die_area_um2,3.87188e+06
+maritime_cmb,cell_area_um2,1.18626e+06
+maritime_cmb,core_area_um2,3.87596e+06
+maritime_cmb,die_area_um2,3.96426e+06
 maritime_cmb,excepted_endpoints,1554
 maritime_cmb,exceptions,18
-maritime_cmb,hold_slack_ns,0.051717
+maritime_cmb,hold_slack_ns,0.053748
 maritime_cmb,latency_change_between_runs,0
 maritime_cmb,max_delays_ns,8.51
 maritime_cmb,multicycles,3
 maritime_cmb,period_ns,8.51
-maritime_cmb,power_mw,70.2655
-maritime_cmb,setup_slack_ns,0.93039
-maritime_cmb,synth_cells,37158
-maritime_cmb,timed_endpoints,80399
-maritime_cmb,wire_length_um,3.18611e+06
+maritime_cmb,power_mw,68.2751
+maritime_cmb,setup_slack_ns,0.995751
+maritime_cmb,synth_cells,37274
+maritime_cmb,timed_endpoints,80391
+maritime_cmb,wire_length_um,3.15954e+06
