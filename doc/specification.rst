@@ -215,8 +215,8 @@ inside 1.9 to 2.7 ns, every divided sink inside 1.9 to 3.0 ns and within
 ``clk_ring`` sink under 2.7 ns.
 
 The divided trees are built behind their gates and join the main tree at a
-tap chosen for them. With the main registers at about 2.35 to 2.65 ns, the
-divided sinks are aimed 0.25 ns after the main registers' mean, so the path
+tap chosen for them. With the main registers at about 2.3 to 2.5 ns (run 13),
+the divided sinks are aimed 0.25 ns after the main registers' mean, so the path
 from the tap to the divided sinks may take as long as the main tree below
 the same tap allows. The stage delays of the path to the latest ``clk_half``
 sink are given in the table below for the divider flop of the first routed
