@@ -105,9 +105,10 @@ within 0.6 ns of the ``clk_main`` registers that it exchanges data with.
 
 The measured insertion delays are given in the table below.
 
-.. run 13 figures
+.. run 14 figures
 
-Figures from run 13, from the project's clock report on the routed layout.
+Figures from the release run 14, from the project's clock report on the routed layout
+(runs/reports/clock_report.txt; run 13 gave the same).
 
 ==========================  ========  ==============  ==============
 Sinks                       Count     Slow (ns)       Fast (ns)
@@ -221,9 +222,9 @@ The chains and their lengths are given in the table below. The stitcher
 balances them to within one flop, so the longest chain sets 1,673 shift
 cycles.
 
-.. run 13 chain lengths
+.. run 14 chain lengths
 
-Figures from run 13.
+Figures from the release run 14 (run 13 gave the same).
 
 ======  ========  ================
 Chain   Flops     Lockup latches
@@ -275,15 +276,16 @@ figures at SRAM pins, which use the -55 C view, are estimates. The SRAM read
 paths are among the longest of ``clk_main``, with the slow view's
 clock-to-output of up to 6.6 ns in a period of 8.51 ns. The least slacks of
 these paths are given in the table below, from the routed netlist and
-parasitics of run 13 with its handed-off functional constraints, one
-OpenSTA session for each corner.
+parasitics of the release run 14 with its handed-off functional
+constraints, one OpenSTA session for each corner (``make sram_report``,
+runs/reports/sram_slacks.txt, which names each path's ends).
 
-.. run 13 figures
+.. run 14 figures
 
-Figures from run 13.
+Figures from the release run 14 (run 13 gave the same).
 
 ==============================  ============================  ==========  ============
-Slack or figure                 Basis                         Run 13      Standing
+Slack or figure                 Basis                         Run 14      Standing
 ==============================  ============================  ==========  ============
 setup, SRAM read to capture     slow view, 1.08 V, 125 C      +1.03 ns    kit figure
 setup, into SRAM pins           slow view, 1.08 V, 125 C      +4.03 ns    kit figure
@@ -349,6 +351,7 @@ the specification's 2.5% per rail.
 Run         Power         Worst drop   Limit
 ==========  ============  ===========  ==========
 13          68.3 mW       0.13%        2.5%
+14          68.3 mW       0.13%        2.5%
 ==========  ============  ===========  ==========
 
 8  Host software rules

@@ -21,12 +21,14 @@ Run    Commit   Flags                       Verdict
 =====  =======  ==========================  ==================================
 12     ee7d6c8  none                        FAIL: record; open: mutants
 13     481eb8b  ``--record``                SIGNOFF PASS, 29 passed
-14     next     ``--release``               section 4
+14     39a9dd6  ``--release``               SIGNOFF PASS, 30 passed
 =====  =======  ==========================  ==================================
 
 The layout of the three runs is the same. Their flow inputs are equal, and
 the routed DEF and the synthesized netlist of runs 12 and 13 have equal
-SHA-256 digests.
+SHA-256 digests. Run 14 gave every figure of run 13's record again (its
+record check passed 20 of 20 figures), and its main figures in the table of
+section 5 equal run 13's.
 
 2  Run 12
 =========
@@ -69,23 +71,50 @@ Every own check and every bad case passed (runs/signoff/targets.txt), the
 clock report at both corners, the hand-off check with 21 items, the scan
 shift through all eight chains in 5,083 shifts, the four-state run, the
 crossing report and the floorplan check on the routed layout. The clock
-and crossing reports of this run are in runs/reports/.
+and crossing reports of this run were committed to runs/reports/; those of
+run 14 have since replaced them, and differ from them only in the line that
+names the run and commit.
 
 4  Run 14 and release 1.0
 =========================
 
-Run 14 is the release run, ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release`` from a clean checkout of the commit that holds
-run 13's record.
+Run 14 is the release run: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 39a9dd6, which
+holds run 13's record, with an empty build folder. The flow to the routed
+GDS and the hand-off views took 5 minutes, the sign-off 38 (the kit's DRC
+33 of them) and the own checks 5. With the release bars every check passed,
+the record check among them, which compares the run's figures with run 13's
+record::
+
+  SIGNOFF PASS maritime_cmb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 1998 s
+  PASS  mutants      2 of 2 items passed, 2279 s
+  PASS  record       20 of 20 items passed, 0 s
+
+At a release the mutant check counts the design's own bench alone; the
+project has no other bench, so its figures are those of run 13, 26 of 30
+and 17 of 20. The four checks without anything to judge give these
+reasons: the configuration freezes nothing, no rebuilt view is listed, no
+macro is a hardened block with a GDS and no netlist, and no fault is listed
+for this run. Every own check and every bad case exited 0
+(runs/signoff/targets.txt). The clock, crossing and SRAM slack reports of runs/reports/ were written from
+this run's build (``make reports RUN=14``, ``make sram_report RUN=14``);
+the clock report passes 16 items at the slow corner and 11 at the fast,
+the crossing report 18.
+
+Release 1.0 is this run: commit 39a9dd6, SIGNOFF PASS under the release
+bars. The routed DEF of the release has the SHA-256 digest
+c238286962a89075ec2d84567a3eec247070352172fa4c45d5943f564905e98a and the
+synthesized netlist 9719c53a1713f960cd2c74bae294c83045a426ccaa6a4f3db2b97f4b1d4fb6b4.
 
 5  Figures
 ==========
 
-The main figures of run 13 are given in the table below, with run 07 for
-comparison.
+The main figures of runs 13 and 14, which are equal, are given in the
+table below, with run 07 for comparison.
 
 ==================================  ==============  ==============
-Figure                              Run 07          Run 13
+Figure                              Run 07          Runs 13, 14
 ==================================  ==============  ==============
 setup slack, slow corner            +0.930 ns       +0.996 ns
 hold slack, every mode and corner   +0.052 ns       +0.054 ns

@@ -13,3 +13,4 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 11,full,2488.8x1557.4,route,-,-,-,0,-,-,-,52.60,-
 12,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
 13,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+14,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
