@@ -1,17 +1,20 @@
 # ============================================================================
-# crossing_report.tcl : slack and exceptions between the related clocks
+# crossing_report.tcl : related clocks' slack and exceptions at one corner
 # ============================================================================
 
-set out $::env(CROSSING_OUT)
+set corner $::env(CROSSING_CORNER)
+set out    $::env(CROSSING_OUT)
 
 foreach name {CROSSING_DEF CROSSING_SPEF CROSSING_SDC} {
   if {![file readable $::env($name)]} {
     error "crossing_report: cannot read $name $::env($name)"
   }
 }
+if {$corner ni {slow fast}} {
+  error "crossing_report: no corner '$corner'"
+}
 
 set related_clocks {clk_main clk_half clk_qtr}
-set corners        {slow fast}
 
 # ----------------------------------------------------------------------------
 # Exceptions as read
@@ -52,11 +55,9 @@ foreach command $exception_commands {
 # Design and parasitics
 # ----------------------------------------------------------------------------
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -204,11 +205,11 @@ proc command_text {file line} {
 }
 
 # ----------------------------------------------------------------------------
-# Worst slack by pair and corner
+# Worst slack and endpoints by pair
 # ----------------------------------------------------------------------------
 
-proc worst_slack {launch capture delay corner} {
-  set paths [find_timing_paths -path_delay $delay -corner $corner -from [get_clocks $launch] \
+proc worst_slack {launch capture delay} {
+  set paths [find_timing_paths -path_delay $delay -corner $::corner -from [get_clocks $launch] \
     -to [get_clocks $capture] -group_path_count 1]
   set worst ""
   foreach path $paths {
@@ -221,111 +222,65 @@ proc worst_slack {launch capture delay corner} {
 }
 
 proc endpoint_count {launch capture} {
-  llength [find_timing_paths -path_delay max -corner slow -from [get_clocks $launch] \
+  llength [find_timing_paths -path_delay max -corner $::corner -from [get_clocks $launch] \
     -to [get_clocks $capture] -group_path_count 1000000 -endpoint_path_count 1]
 }
 
-set report [open $out w]
-set passed 0
-set failed 0
-
-proc item {name ok detail} {
-  set verdict [expr {$ok ? "PASS" : "FAIL"}]
-  lappend ::items [format "%-4s  %-34s %s" $verdict $name $detail]
-  incr ::[expr {$ok ? "passed" : "failed"}]
+proc json_text {text} {
+  return "\"[string map {\\ \\\\ \" \\\" \t \\t \n \\n} $text]\""
 }
-set items {}
 
-puts $report "Crossing report, corners [join $corners { and }]"
-puts $report "  layout      $::env(CROSSING_DEF)"
-puts $report "  parasitics  $::env(CROSSING_SPEF)"
-puts $report "  constraints $::env(CROSSING_SDC)"
-puts $report ""
-puts $report "Worst slack in ns of each pair of clocks, setup and hold at each corner:"
-puts $report ""
-puts $report [format "%-9s %-9s %6s %10s %10s %10s %10s  %s" launch capture ends \
-  "setup slow" "hold slow" "setup fast" "hold fast" exceptions]
+proc json_slack {slack} {
+  expr {$slack eq "" ? "null" : [format %.6f $slack]}
+}
 
-set numbers {}
+set fields   {{"launch": %s, "capture": %s, "ends": %d, "setup": %s, "hold": %s, "exceptions": [%s]}}
+set root     [file normalize [pwd]]
+set pairs    {}
+set applying {}
 foreach launch $related_clocks {
   foreach capture $related_clocks {
-    if {$launch eq $capture} {
-      continue
-    }
-    set ends [endpoint_count $launch $capture]
-    set columns {}
-    foreach corner $corners {
-      foreach {check delay} {setup max hold min} {
-        set slack [worst_slack $launch $capture $delay $corner]
-        if {$slack eq ""} {
-          lappend columns -
-          continue
-        }
-        lappend columns [format %.3f $slack]
-        item "$check $launch to $capture $corner" [expr {$slack >= 0}] [format "%.3f ns" $slack]
-      }
-    }
-    set applying {}
+    set places {}
     foreach exception $exceptions {
       if {[applies $exception $launch $capture]} {
-        set key [lrange $exception 1 2]
-        if {![dict exists $numbers $key]} {
-          dict set numbers $key [expr {[dict size $numbers] + 1}]
+        lassign $exception command file line
+        set place [string map [list $root/ {}] [file normalize $file]]:$line
+        if {![dict exists $applying $place]} {
+          dict set applying $place [list [command_text $file $line] [reason $file $line]]
         }
-        lappend applying [dict get $numbers $key]
+        if {$place ni $places} {
+          lappend places $place
+        }
       }
     }
-    puts $report [format "%-9s %-9s %6d %10s %10s %10s %10s  %s" $launch $capture $ends \
-      {*}$columns [expr {[llength $applying] ? [join $applying {, }] : "none"}]]
+    lappend pairs [format $fields [json_text $launch] [json_text $capture] [endpoint_count $launch $capture] \
+      [json_slack [worst_slack $launch $capture max]] [json_slack [worst_slack $launch $capture min]] \
+      [join [lmap place $places {json_text $place}] {, }]]
   }
 }
 
-puts $report ""
-puts $report "A dash marks a pair of clocks without a path between them."
-
 # ----------------------------------------------------------------------------
-# Exceptions that apply
+# Results of this corner
 # ----------------------------------------------------------------------------
 
-puts $report ""
-if {[dict size $numbers]} {
-  puts $report "The exceptions that apply to these pairs, each with its written reason:"
-} else {
-  puts $report "No exception applies to these pairs."
-}
-set root [file normalize [pwd]]
-dict for {key number} $numbers {
-  lassign $key file line
-  set place [string map [list $root/ {}] [file normalize $file]]:$line
-  set text [reason $file $line]
-  puts $report ""
-  puts $report [format "%2d  %s" $number $place]
-  puts $report "    [command_text $file $line]"
-  if {$text eq ""} {
-    puts $report "    (no reason written)"
-  } else {
-    set words {}
-    foreach word [split $text] {
-      if {[string length "$words $word"] > 72} {
-        puts $report "    $words"
-        set words $word
-      } else {
-        set words [string trim "$words $word"]
-      }
-    }
-    puts $report "    $words"
-  }
-  item "reason $place" [expr {$text ne ""}] [expr {$text ne "" ? "written" : "none above the command"}]
+# scripts/crossing_join.py puts the corners into one report and judges it.
+# The file is written whole or not at all, so a session that stops leaves
+# none behind.
+set entries {}
+dict for {place text} $applying {
+  lassign $text command reason
+  lappend entries [format {%s: {"command": %s, "reason": %s}} [json_text $place] \
+    [json_text $command] [json_text $reason]]
 }
 
-puts $report ""
-foreach line $items {
-  puts $report $line
-}
-puts $report ""
-puts $report "$passed passed, $failed failed"
-close $report
-
-if {$failed} {
-  exit 1
-}
+set stream [open $out.part w]
+puts $stream "\{"
+puts $stream "  \"corner\": [json_text $corner],"
+puts $stream "  \"layout\": [json_text $::env(CROSSING_DEF)],"
+puts $stream "  \"parasitics\": [json_text $::env(CROSSING_SPEF)],"
+puts $stream "  \"constraints\": [json_text $::env(CROSSING_SDC)],"
+puts $stream "  \"pairs\": \[\n    [join $pairs ",\n    "]\n  \],"
+puts $stream "  \"exceptions\": \{\n    [join $entries ",\n    "]\n  \}"
+puts $stream "\}"
+close $stream
+file rename -force $out.part $out
