@@ -574,42 +574,132 @@ sram_report_bad:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Release 1.1: saturation count, an ECO on the released layout
+# ----------------------------------------------------------------------------
+
+# The released RTL and bench are patched in a copy, which has its own design
+# description. The released database stays as make builds it above.
+ECO_DIR      = $(BUILD)/eco
+ECO_SOURCE   = $(ECO_DIR)/source
+ECO_DESIGN   = $(ECO_DIR)/design.json
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+BENCH_FILES  = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))')
+ECO_RTL      = $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_ROUTE    = $(ECO_DIR)/route
+ECO_FINISH   = $(ECO_DIR)/finish
+ECO_KEEP     = -o $(ECO_ROUTE)/$(DESIGN_TOP).def -o $(ECO_ROUTE)/$(DESIGN_TOP).odb
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) STITCH_DIR=$(ECO_ROUTE) \
+               RTL_FILES="$(ECO_RTL)" $(ECO_KEEP)
+
+.PHONY: eco_source eco_synth eco_route eco_finish eco_handoff eco_picture
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(ECO_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py
+
+$(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" || (echo "eco: no patches in eco/"; exit 1)
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) > $@.tmp && mv $@.tmp $@
+
+eco_source: $(ECO_DESIGN)
+
+eco_synth: $(ECO_DESIGN)
+	@$(ECO_MAKE) synth
+
+ECO_ROUTE_DB = $(ECO_ROUTE)/$(DESIGN_TOP).odb
+
+$(ECO_ROUTE)/inputs.sha256: FORCE $(BUILD)/route/$(DESIGN_TOP).odb
+	@mkdir -p $(ECO_ROUTE)
+	@$(HASH) $@ flow/eco.tcl $(LAYOUT_SCRIPTS) $(MODE_SCRIPTS) $(LIBRARY_VIEWS) $(RCX_RULES) \
+	  $(BUILD)/route/$(DESIGN_TOP).odb $(STITCH_REPORT) -- $(call settings_of,$(PLACE_SETTINGS))
+
+$(ECO_ROUTE)/$(DESIGN_TOP).def: $(ECO_ROUTE)/inputs.sha256
+	@echo "eco route: $(ECO_ROUTE)/log.txt"
+	@rm -f $(ECO_ROUTE_DB) $@
+	@STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb STAGE_OUT=$(ECO_ROUTE) \
+	  STITCH_REPORT=$(STITCH_REPORT) $(PNR_RUN) flow/eco.tcl > $(ECO_ROUTE)/log.txt 2>&1 || \
+	  (tail -30 $(ECO_ROUTE)/log.txt; exit 1)
+
+$(ECO_ROUTE_DB): $(ECO_ROUTE)/$(DESIGN_TOP).def
+
+eco_route: $(ECO_ROUTE)/$(DESIGN_TOP).def
+
+eco_finish: eco_route eco_source
+	@$(ECO_MAKE) $(ECO_FINISH)/$(DESIGN_TOP).def
+
+# The ECO layout with its new cells marked, whole and around the change.
+# Each picture shows exactly its area, so the marks can be placed on it.
+DIE_AREA = 0 0 2508.96 1580.04
+ECO_AREA = 700 550 1950 1200
+
+# eco_picture_run image, width, area
+eco_picture_run = DEF_FILE=$(ECO_FINISH)/$(DESIGN_TOP).def IMAGE=$(1) IMAGE_WIDTH=$(2) \
+  IMAGE_AREA="$(3)" $(PICTURE_RUN) flow/picture.tcl >> $(ECO_DIR)/picture_log.txt 2>&1 && \
+  $(PYTHON_EXE) scripts/mark_cells.py --image $(1) --area $(3) --def $(ECO_FINISH)/$(DESIGN_TOP).def \
+    --cells $(ECO_ROUTE)/eco_cells.txt
+
+eco_picture: $(ECO_ROUTE)/$(DESIGN_TOP).def
+	@rm -f $(ECO_DIR)/picture_log.txt
+	@$(call eco_picture_run,runs/eco_route.png,800,$(DIE_AREA))
+	@$(call eco_picture_run,runs/eco_detail.png,1600,$(ECO_AREA))
+
+# Netlist, parasitics, abstract, GDS, timing views and constraints of the
+# ECO layout, from the same scripts as the release.
+eco_handoff: eco_route eco_synth
+	@$(ECO_MAKE) handoff
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT    = $(BUILD)/signoff/full
-SIGNOFF_LOG    = $(BUILD)/signoff/full_log.txt
-OWN_CHECKS     = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
-                 handoff_check
-OWN_BAD_CHECKS = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
-                 check_floorplan_bad handoff_check_bad
-SIGNOFF_FLAGS ?=
-EXCERPT_DIR    = runs/signoff
+SIGNOFF_FLAGS     ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+OWN_CHECKS         = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
+                     handoff_check
+OWN_BAD_CHECKS     = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
+                     check_floorplan_bad handoff_check_bad
 
-# The layout and hand-off views are built first. Every check then runs, even
-# after one fails, and the target fails at the end if any did. A run that
-# moves the recorded figures takes SIGNOFF_FLAGS=--record.
+# signoff_level configuration, out folder, flags, make command, own folder,
+# excerpt folder. Every check runs, even after one fails, and the level
+# fails at the end if any did.
+define signoff_level
+status=0; \
+echo "signoff: $(2)_log.txt"; \
+signoff run signoff/$(1).toml -D build=$(BUILD) --out $(2) -j $(THREADS) $(3) \
+  > $(2)_log.txt 2>&1 || status=1; \
+tail -1 $(2)_log.txt; \
+mkdir -p $(5); \
+for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+  $(4) $$check > $(5)/$$check.txt 2>&1; code=$$?; \
+  echo "exit $$code" >> $(5)/$$check.txt; \
+  test $$code -eq 0 || status=1; \
+  echo "$$check: exit $$code"; \
+done; \
+python3 scripts/signoff_excerpts.py --signoff $(2)/report.json \
+  --signoff-log $(2)_log.txt --own $(5) --checks $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
+  --out $(6) || status=1; \
+test $$status -eq 0
+endef
+
+# Release 1.0's database and its sign-off first, then the ECO of release
+# 1.1 on it and its sign-off. A run that moves the recorded figures takes
+# SIGNOFF_FLAGS=--record.
 signoff:
 	$(MAKE) handoff
+	$(MAKE) eco_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
-	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	echo "signoff: $(SIGNOFF_LOG)"; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) \
-	  -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_LOG); \
-	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.txt 2>&1; code=$$?; \
-	  echo "exit $$code" >> $(OWN_DIR)/$$check.txt; \
-	  test $$code -eq 0 || status=1; \
-	  echo "$$check: exit $$code"; \
-	done; \
-	python3 scripts/signoff_excerpts.py --signoff $(SIGNOFF_OUT)/report.json \
-	  --signoff-log $(SIGNOFF_LOG) --own $(OWN_DIR) --checks $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
-	  --out $(EXCERPT_DIR) || status=1; \
+	($(call signoff_level,$(DESIGN_TOP),$(BUILD)/signoff/full,$(SIGNOFF_FLAGS),$(MAKE) --no-print-directory,$(OWN_DIR),runs/signoff)) || status=1; \
+	($(call signoff_level,$(DESIGN_TOP)_eco,$(BUILD)/signoff/eco,$(ECO_SIGNOFF_FLAGS),$(ECO_MAKE),$(ECO_DIR)/own,runs/signoff/eco)) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -619,17 +709,29 @@ signoff:
 CI_OUT        = $(BUILD)/ci
 CI_CHECKS     = lock,design,bench,coverage,mutants
 CI_FLOW_STEPS = place check_flow equiv early_signoff check_floorplan check_flow_bad \
-                check_floorplan_bad
+                check_floorplan_bad eco_finish eco_early_signoff eco_function
+ECO_CHECKS    = lock,design,bench,frozen,equiv
 
 # The function group and the flow share the machine's 15 cores at these
 # fixed counts, whatever THREADS says.
 CI_JOBS       = 8
 CI_THREADS    = 6
 
-.PHONY: early_signoff
+.PHONY: early_signoff eco_early_signoff eco_function
 
 early_signoff: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(CI_OUT)/early \
+	  -j $(THREADS)
+
+# The ECO of release 1.1 on the routed layout: its constraints, and its
+# patched bench, frozen layout and equivalence with the patched RTL's
+# synthesis.
+eco_early_signoff: eco_finish
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(ECO_FINISH)/$(DESIGN_TOP).def \
+	  --out $(CI_OUT)/eco_early -j $(THREADS)
+
+eco_function: eco_finish eco_synth
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only $(ECO_CHECKS) --out $(CI_OUT)/eco_function \
 	  -j $(THREADS)
 
 # The function group runs in the background while the flow steps run in

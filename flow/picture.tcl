@@ -9,4 +9,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+} else {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+}
