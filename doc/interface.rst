@@ -250,8 +250,11 @@ status read                         The word is taken at the end of the execute 
 counter updates                     The re-phase counter changes at the edge that ends the
                                     sync cycle, the strobe counters at the edge that ends
                                     phase 3 of the slot, the dropped-epoch counter at the edge
-                                    that ends phase 0 of epoch slot 0 and the epoch mark count
-                                    at the edge that ends phase 1 of epoch slot 0.
+                                    that ends phase 0 of epoch slot 0, the epoch mark count
+                                    at the edge that ends phase 1 of epoch slot 0 and the
+                                    saturated-sample count at the edge that starts phase 0 of
+                                    the slot whose DAC sample saturated, one cycle before that
+                                    sample appears on ``dac_data``.
 16-bit counters                     Saturate at 65,535 and hold until ``rst_main_n``.
 epoch mark count                    Wraps at 2^32.
 snapshot store overflow             Sticky. Set at the block start whose snapshot is lost and
@@ -334,5 +337,10 @@ Address  Bits    Field
 1        38      snapshot store overflow, sticky
 1        39      active bank
 1        43:40   number of synthetic engines
-1        63:44   reserved, 0
+1        59:44   saturated DAC samples, from release 1.1
+1        63:60   reserved, 0
 =======  ======  =========================================================
+
+The saturated-sample count takes each DAC sample in which I, Q or both were
+limited by the combiner's 12-bit saturation (specification, section 10.1).
+Releases before 1.1 read bits 59:44 as 0.

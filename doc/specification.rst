@@ -594,6 +594,13 @@ the sum of every engine's sum of slot *t* - 3:
 I and Q are computed alike. The replay sample of a slot before the first slot
 after ``rst_main_n`` is 0, and so is an engine sum of such a slot.
 
+From release 1.1, a 16-bit counter in status word 1 (bits 59:44) counts the
+DAC samples in which I, Q or both saturated, that is, in which
+(x x G + 2,048) >>> 12 lies outside -2,048 to 2,047. It holds at 65,535 and
+is cleared only by ``rst_main_n``. It gives the host's gain control the
+clipping that ``dac_data`` alone cannot show. The counter runs on
+``clk_qtr`` in the combiner, and the ring node reads it on ``clk_main``.
+
 10.2  Latency and throughput
 ----------------------------
 
