@@ -354,6 +354,13 @@ four channels, a 16-bit two's complement I and Q.
 A disabled channel contributes 0 from the slot in which it is disabled, and
 an engine whose channels are all disabled contributes 0 in every slot.
 
+An engine is *quiet* in a slot in which every one of its channels is
+disabled with a carrier and code rate of 0, and no parameter apply reaches
+it. From the third consecutive quiet slot on, a clock gate stops the
+engine's NCOs and sample pipeline for whole slots, so the zero sums of the
+first two reach its output first and every channel keeps its phase. The gate
+runs again in the first slot that is not quiet.
+
 5.2  Code memory
 ----------------
 
