@@ -66,6 +66,17 @@ proc touch {net} {
   }
 }
 
+# Names as the released netlist's are stored, with the hierarchy divider
+# and the bus brackets escaped, so that every reader of the DEF, netlist and
+# parasitics pairs them alike.
+proc db_name {name} {
+  string map {/ \\/ [ \\[ ] \\]} $name
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
 # A new cell starts at its target point in microns; legalisation moves it to
 # the nearest free site.
 proc new_cell {name master x y} {
@@ -73,7 +84,7 @@ proc new_cell {name master x y} {
   if {$lib_master eq "NULL" || $lib_master eq ""} {
     error "eco: no master $master"
   }
-  set inst [odb::dbInst_create $::block $lib_master $name]
+  set inst [odb::dbInst_create $::block $lib_master [db_name $name]]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   lappend ::eco_cells $inst
@@ -81,7 +92,7 @@ proc new_cell {name master x y} {
 }
 
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block [db_name $name]]
   touch $net
   return $net
 }
@@ -430,10 +441,6 @@ proc flop_count {names} {
   llength [lsearch -all -inline -not -glob $names scan_lockup_*]
 }
 
-proc escaped {name} {
-  string map {\[ \\\[ \] \\\]} $name
-}
-
 proc distance_to {name x y} {
   lassign [center [find_inst $name]] cx cy
   expr {abs($cx - $x) + abs($cy - $y)}
@@ -506,7 +513,7 @@ set added {}
 foreach flop [lrange $registers 0 7] {
   connect $flop SCD $previous
   set previous [pin_net $flop Q]
-  lappend added [$flop getName]
+  lappend added [plain [$flop getName]]
 }
 connect [find_inst [lindex $names [expr {$at + 1}]]] SCD $previous
 dict set chains $combiner_chain insts [linsert $names [expr {$at + 1}] {*}$added]
@@ -529,7 +536,7 @@ set added [list $entry]
 foreach flop [lrange $registers 8 15] {
   connect $flop SCD $previous
   set previous [pin_net $flop Q]
-  lappend added [$flop getName]
+  lappend added [plain [$flop getName]]
 }
 set last [lindex $registers 15]
 lassign [center $last] x y
@@ -576,12 +583,12 @@ check_placement -verbose
 
 set listed [open $out/eco_cells.txt w]
 foreach inst $eco_cells {
-  puts $listed [$inst getName]
+  puts $listed [plain [$inst getName]]
 }
 close $listed
 foreach inst $eco_cells {
   lassign [center $inst] x y
-  puts [format "eco: %-48s %-16s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
+  puts [format "eco: %-48s %-16s %9.2f %9.2f" [plain [$inst getName]] [[$inst getMaster] getName] $x $y]
 }
 
 # ----------------------------------------------------------------------------
@@ -595,7 +602,7 @@ foreach net $touched_nets {
   }
 }
 set rerouted [open $out/rerouted_nets.txt w]
-foreach net [lsort [lmap net $touched_nets {$net getName}]] {
+foreach net [lsort [lmap net $touched_nets {plain [$net getName]}]] {
   puts $rerouted $net
 }
 close $rerouted
