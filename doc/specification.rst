@@ -355,8 +355,8 @@ A disabled channel contributes 0 from the slot in which it is disabled, and
 an engine whose channels are all disabled contributes 0 in every slot.
 
 An engine is *quiet* in a slot in which every one of its channels is
-disabled with a carrier and code rate of 0, and no parameter apply reaches
-it. From the third consecutive quiet slot on, a clock gate stops the
+disabled with a carrier and code rate of 0, and no channel's words are
+staged for an apply, as they are in the slot before it. From the third consecutive quiet slot on, a clock gate stops the
 engine's NCOs and sample pipeline for whole slots, so the zero sums of the
 first two reach its output first and every channel keeps its phase. The gate
 runs again in the first slot that is not quiet.
