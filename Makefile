@@ -632,6 +632,43 @@ eco_route: $(ECO_ROUTE)/$(DESIGN_TOP).def
 eco_finish: eco_route eco_source
 	@$(ECO_MAKE) $(ECO_FINISH)/$(DESIGN_TOP).def
 
+# The engines' clock gates have no port, so a second bench reads their
+# enables inside the design and the top-level bench checks them against the
+# quiet slots of the specification (section 5.1). The sign-off command's
+# benches may not reach inside the design, so this one runs here, on the
+# patched RTL. Its bad case stops the gate from ever closing.
+ENGINE_GATE_BENCH = tb_engine_gate
+ENGINE_GATE_ARGS  = +test=code +seed=6 +gate_check +period_ns=8.51
+ENGINE_GATE_CASE  = tests/cases/engine_gate_stuck.patch
+
+# engine_gate_run source folder, folder
+engine_gate_run = rm -rf $(2) && mkdir -p $(2) && \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+    $(ECO_DESIGN) | sed 's|^$(ECO_SOURCE)/|$(1)/|' > $(2)/design.f && \
+  { printf '%s\n' $(GATE_MODELS); cat $(2)/design.f; echo $(1)/tb/$(ENGINE_GATE_BENCH).sv; } > $(2)/files.f && \
+  printf '%s\n' $(ENGINE_GATE_ARGS) > $(2)/plusargs.f && \
+  $(call sim_gate,$(2)/files.f,$(ENGINE_GATE_BENCH),6,$(2)/plusargs.f) > $(2)/sim.txt 2>&1 && \
+  tail -1 $(2)/sim.txt | grep -q '^BENCH PASS'
+
+.PHONY: engine_gate engine_gate_bad
+
+engine_gate: $(ECO_DESIGN)
+	@$(call engine_gate_run,$(ECO_SOURCE),$(ECO_DIR)/engine_gate); status=$$?; \
+	  grep -E 'engine clock gates|BENCH (PASS|FAIL)' $(ECO_DIR)/engine_gate/sim.txt | tail -3; exit $$status
+
+engine_gate_bad: $(ECO_DESIGN)
+	@rm -rf $(ECO_DIR)/engine_gate_case && cp -r $(ECO_SOURCE) $(ECO_DIR)/engine_gate_case
+	@patch -p1 -s -d $(ECO_DIR)/engine_gate_case < $(ENGINE_GATE_CASE)
+	@check=$$(sed -n 's/^# expect: *//p' $(ENGINE_GATE_CASE)); \
+	if $(call engine_gate_run,$(ECO_DIR)/engine_gate_case,$(ECO_DIR)/engine_gate_bad); then \
+	  echo "engine_gate passed $(ENGINE_GATE_CASE)"; exit 1; \
+	elif [ -z "$$check" ] || ! grep -q "FAIL .*$$check" $(ECO_DIR)/engine_gate_bad/sim.txt || \
+	    ! grep -q "^BENCH FAIL" $(ECO_DIR)/engine_gate_bad/sim.txt; then \
+	  echo "engine_gate did not refuse $(ENGINE_GATE_CASE) on '$$check': $(ECO_DIR)/engine_gate_bad"; exit 1; \
+	fi; \
+	grep -m1 "FAIL .*$$check" $(ECO_DIR)/engine_gate_bad/sim.txt; \
+	echo "engine_gate refused $(ENGINE_GATE_CASE), as it must"
+
 # The ECO layout with its new cells marked, whole and around the change.
 # Each picture shows exactly its area, so the marks can be placed on it.
 DIE_AREA = 0 0 2508.96 1580.04
@@ -663,9 +700,10 @@ OWN_CHECKS         = scan_shift reset_state clock_report crossing_report check_f
                      handoff_check
 OWN_BAD_CHECKS     = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
                      check_floorplan_bad handoff_check_bad
+ECO_OWN_CHECKS     = $(OWN_CHECKS) engine_gate $(OWN_BAD_CHECKS) engine_gate_bad
 
-# signoff_level configuration, out folder, flags, make command, own folder,
-# excerpt folder. Every check runs, even after one fails, and the level
+# signoff_level configuration, out folder, flags, make command and target
+# prefix, own folder, excerpt folder, own checks. Every check runs, even after one fails, and the level
 # fails at the end if any did.
 define signoff_level
 status=0; \
@@ -674,17 +712,28 @@ signoff run signoff/$(1).toml -D build=$(BUILD) --out $(2) -j $(THREADS) $(3) \
   > $(2)_log.txt 2>&1 || status=1; \
 tail -1 $(2)_log.txt; \
 mkdir -p $(5); \
-for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
-  $(4) $$check > $(5)/$$check.txt 2>&1; code=$$?; \
+for check in $(7); do \
+  $(4)$$check > $(5)/$$check.txt 2>&1; code=$$?; \
   echo "exit $$code" >> $(5)/$$check.txt; \
   test $$code -eq 0 || status=1; \
   echo "$$check: exit $$code"; \
 done; \
 python3 scripts/signoff_excerpts.py --signoff $(2)/report.json \
-  --signoff-log $(2)_log.txt --own $(5) --checks $(OWN_CHECKS) $(OWN_BAD_CHECKS) \
+  --signoff-log $(2)_log.txt --own $(5) --checks $(7) \
   --out $(6) || status=1; \
 test $$status -eq 0
 endef
+
+# The own checks of the ECO layout run in a make of the ECO's build folder,
+# and the engine gate bench in this one, on the patched copy.
+eco_check_engine_gate:
+	@$(MAKE) --no-print-directory engine_gate
+
+eco_check_engine_gate_bad:
+	@$(MAKE) --no-print-directory engine_gate_bad
+
+eco_check_%:
+	@$(ECO_MAKE) $*
 
 # Release 1.0's database and its sign-off first, then the ECO of release
 # 1.1 on it and its sign-off. A run that moves the recorded figures takes
@@ -698,8 +747,8 @@ signoff:
 	fi
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	($(call signoff_level,$(DESIGN_TOP),$(BUILD)/signoff/full,$(SIGNOFF_FLAGS),$(MAKE) --no-print-directory,$(OWN_DIR),runs/signoff)) || status=1; \
-	($(call signoff_level,$(DESIGN_TOP)_eco,$(BUILD)/signoff/eco,$(ECO_SIGNOFF_FLAGS),$(ECO_MAKE),$(ECO_DIR)/own,runs/signoff/eco)) || status=1; \
+	($(call signoff_level,$(DESIGN_TOP),$(BUILD)/signoff/full,$(SIGNOFF_FLAGS),$(MAKE) --no-print-directory ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))) || status=1; \
+	($(call signoff_level,$(DESIGN_TOP)_eco,$(BUILD)/signoff/eco,$(ECO_SIGNOFF_FLAGS),$(MAKE) --no-print-directory eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
