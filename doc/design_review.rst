@@ -124,3 +124,29 @@ D4    low       The rule of section 12 was written against  Rule kept; its reaso
 The review found that the edges of ``clk_half``, the reset behaviour, glitch
 freedom of the latched enables, the generated clocks and the multicycle of
 the dump registers, shift and capture clocking, and the tree script hold.
+
+4  Findings on release 1.1
+==========================
+
+The saturated-sample count of release 1.1 was checked against the
+specification while its bench and the engine gate check were written, and
+its mutant draw was read survivor by survivor. The findings are given in
+the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+E1    low       Section 12 did not list the count's         Row added: one ``clk_main`` period from     sign-off slack and the clock
+                transfer from ``clk_qtr`` to the status     the ``clk_qtr`` register to the response    report's clk_qtr to clk_main
+                read on ``clk_main``.                       register.                                   pair, run 16
+E2    low       The specification did not say how the       Section 10.1 states that in test mode the   none, test mode is not
+                count behaves in test mode, where           count can rise in every ``clk_main``        compared by the bench
+                ``clk_qtr`` runs with ``clk_main``.         cycle.
+E3    medium    The engines' clock gates were described     Section 5.1 gives the quiet slots, and the  own check engine_gate and its
+                only in the design notes, and no bench      engine gate bench checks them. It runs as   bad case, run 16
+                checked them, so mutants that hold a gate   an own check, since the sign-off command's
+                open survive.                               benches may not read inside the design.
+E4    low       Section 5.1 did not say whether the slot    The slot before the apply, in which the     own check engine_gate
+                of an apply or the slot before it ends a    words are staged, is not quiet.
+                run of quiet slots.
+====  ========  ==========================================  ==========================================  ==============================

@@ -607,6 +607,8 @@ DAC samples in which I, Q or both saturated, that is, in which
 is cleared only by ``rst_main_n``. It gives the host's gain control the
 clipping that ``dac_data`` alone cannot show. The counter runs on
 ``clk_qtr`` in the combiner, and the ring node reads it on ``clk_main``.
+In test mode ``clk_qtr`` runs with ``clk_main``, so the count can then rise
+in every ``clk_main`` cycle.
 
 10.2  Latency and throughput
 ----------------------------
@@ -667,6 +669,8 @@ From                            To                          Timing
 engines, regeneration,          combiner (clk_qtr)          one clk_main period
 delay-line read (clk_main)
 combiner (clk_qtr)              DAC port register           one clk_main period
+saturated-sample count          status read, ring node      one clk_main period
+(clk_qtr)                       (clk_main)
 correlator dump registers       estimator (clk_half)        two clk_main periods, from the dump
                                                             registers only
 estimator results (clk_half)    tracking (clk_main)         one clk_main period, loaded at a
