@@ -779,7 +779,7 @@ eco_early_signoff: eco_finish
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(ECO_FINISH)/$(DESIGN_TOP).def \
 	  --out $(CI_OUT)/eco_early -j $(THREADS)
 
-eco_function: eco_finish eco_synth
+eco_function: eco_finish eco_synth $(BUILD)/finish/$(DESIGN_TOP).def
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only $(ECO_CHECKS) --out $(CI_OUT)/eco_function \
 	  -j $(THREADS)
 
