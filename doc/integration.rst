@@ -19,6 +19,15 @@ specification.
 1  Hand-off views
 =================
 
+Release 1.1 is the current hand-off. It is the release 1.0 layout with the
+saturated-sample count added by an ECO (run record "Runs 15 and 16"), so
+its outline, pins, abstract and port timing budgets are those of release
+1.0, and every released cell keeps its place. ``make eco_handoff`` writes
+the views of release 1.1 into build/eco/finish/, with the same file names
+and targets as ``make handoff`` writes those of release 1.0 into
+build/finish/. The only change at the ports is status word 1, bits 59:44
+(interface specification, section 5).
+
 ``make handoff`` runs the flow to the routed layout and writes every view
 into build/finish/. Each view can also be built with the target given in the
 table below.
@@ -105,18 +114,20 @@ within 0.6 ns of the ``clk_main`` registers that it exchanges data with.
 
 The measured insertion delays are given in the table below.
 
-.. run 14 figures
+.. run 16 figures
 
-Figures from the release run 14, from the project's clock report on the routed layout
-(runs/reports/clock_report.txt; run 13 gave the same).
+Figures of release 1.1 from run 16's build, from the project's clock report on its
+routed layout (runs/reports/clock_report.txt). Release 1.0 (run 14) has one
+``clk_main`` sink fewer, 151 ``clk_qtr`` registers and its latest
+``clk_qtr`` register at 2.63 ns slow.
 
 ==========================  ========  ==============  ==============
 Sinks                       Count     Slow (ns)       Fast (ns)
 ==========================  ========  ==============  ==============
-clk_main registers          12,044    2.30 to 2.48    1.00 to 1.09
+clk_main registers          12,045    2.30 to 2.48    1.00 to 1.09
 clk_main SRAM clock pins    9         2.11 to 2.22    0.91 to 0.96
 clk_half registers          403       2.30 to 2.33    0.99 to 1.01
-clk_qtr registers           151       2.60 to 2.63    1.13 to 1.14
+clk_qtr registers           168       2.60 to 2.66    1.13 to 1.16
 clk_ring registers          790       0.94 to 0.97    0.40 to 0.41
 ==========================  ========  ==============  ==============
 
@@ -219,25 +230,28 @@ constrained, so capture is expected at the shift period. No test patterns
 and no fault coverage figure come with the block.
 
 The chains and their lengths are given in the table below. The stitcher
-balances them to within one flop, so the longest chain sets 1,673 shift
-cycles.
+balanced the chains of release 1.0 to within one flop, and the ECO of
+release 1.1 added eight flops to each of two chains, so the longest chain
+sets 1,681 shift cycles.
 
-.. run 14 chain lengths
+.. run 16 chain lengths
 
-Figures from the release run 14 (run 13 gave the same).
+Figures of release 1.1 from run 15. Release 1.0 (run 14) had 1,673 flops
+in chain 2 and 1,672 in chain 6, with no lockup latch in chain 6, and its
+longest chain set 1,673 shift cycles.
 
 ======  ========  ================
 Chain   Flops     Lockup latches
 ======  ========  ================
 0       1,673     0
 1       1,673     2
-2       1,673     4
+2       1,681     4
 3       1,673     0
 4       1,673     0
 5       1,673     0
-6       1,672     0
+6       1,680     2
 7       1,672     0
-total   13,382    6
+total   13,398    8
 ======  ========  ================
 
 6  Memories
@@ -276,23 +290,24 @@ figures at SRAM pins, which use the -55 C view, are estimates. The SRAM read
 paths are among the longest of ``clk_main``, with the slow view's
 clock-to-output of up to 6.6 ns in a period of 8.51 ns. The least slacks of
 these paths are given in the table below, from the routed netlist and
-parasitics of the release run 14 with its handed-off functional
+parasitics of each release with its handed-off functional
 constraints, one OpenSTA session for each corner (``make sram_report``,
 runs/reports/sram_slacks.txt, which names each path's ends).
 
-.. run 14 figures
+.. run 16 figures
 
-Figures from the release run 14 (run 13 gave the same).
+Figures of release 1.1 from the routed netlist and parasitics of run 16's
+build, with release 1.0 from run 14 beside them.
 
-==============================  ============================  ==========  ============
-Slack or figure                 Basis                         Run 14      Standing
-==============================  ============================  ==========  ============
-setup, SRAM read to capture     slow view, 1.08 V, 125 C      +1.03 ns    kit figure
-setup, into SRAM pins           slow view, 1.08 V, 125 C      +4.03 ns    kit figure
-hold, into SRAM pins            fast view, 1.32 V, -55 C      +0.17 ns    estimate
-hold, SRAM read to capture      fast view, 1.32 V, -55 C      +1.67 ns    estimate
-SRAM clock pin insertion        pin loads of the views        section 2   kit figure
-==============================  ============================  ==========  ============
+==============================  ============================  ==========  ==========  ============
+Slack or figure                 Basis                         1.0, 14     1.1, 16     Standing
+==============================  ============================  ==========  ==========  ============
+setup, SRAM read to capture     slow view, 1.08 V, 125 C      +1.03 ns    +1.14 ns    kit figure
+setup, into SRAM pins           slow view, 1.08 V, 125 C      +4.03 ns    +4.53 ns    kit figure
+hold, into SRAM pins            fast view, 1.32 V, -55 C      +0.17 ns    +0.17 ns    estimate
+hold, SRAM read to capture      fast view, 1.32 V, -55 C      +1.67 ns    +1.68 ns    estimate
+SRAM clock pin insertion        pin loads of the views        section 2   section 2   kit figure
+==============================  ============================  ==========  ==========  ============
 
 7  Supply
 =========
@@ -352,6 +367,7 @@ Run         Power         Worst drop   Limit
 ==========  ============  ===========  ==========
 13          68.3 mW       0.13%        2.5%
 14          68.3 mW       0.13%        2.5%
+16, 1.1     68.3 mW       0.13%        2.5%
 ==========  ============  ===========  ==========
 
 8  Host software rules

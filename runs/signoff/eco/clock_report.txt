@@ -1,0 +1,57 @@
+Clock report, slow corner
+  layout     build/eco/finish/maritime_cmb.def
+  parasitics build/eco/finish/maritime_cmb.spef
+clock     sinks       count     min    mean     max  window
+clk_half  registers     403   2.300   2.312   2.334  1.9 to 3.0
+clk_main  registers   12045   2.303   2.368   2.479  1.9 to 2.7
+clk_main  memories        9   2.107   2.168   2.217  1.9 to 2.7
+clk_qtr   registers     168   2.600   2.619   2.661  1.9 to 3.0
+clk_ring  registers     790   0.942   0.959   0.970  0.0 to 2.7
+PASS  insertion clk_half registers         2.300 to 2.334 ns, window 1.9 to 3.0, earliest u_estimator/result_code_rate[120]$_DFFE_PP0P_/CLK, latest u_estimator/result_toggle$_DFFE_PP0P_/CLK
+PASS  insertion clk_main registers         2.303 to 2.479 ns, window 1.9 to 2.7, earliest u_regen/g_store[3].entry[158]$_DFF_PP0_/CLK, latest u_track/g_pending[0].params[62]$_DFF_PP0_/CLK
+PASS  insertion clk_main memories          2.107 to 2.217 ns, window 1.9 to 2.7, earliest u_ingest/u_delay_ram0/u_macro/B_CLK, latest u_ring/u_bank1/u_macro/A_CLK
+PASS  insertion clk_qtr registers          2.600 to 2.661 ns, window 1.9 to 3.0, earliest u_combiner/combined[17]$_DFF_PP0_/CLK, latest u_combiner/gain_q[9]$_DFF_PP0_/CLK
+PASS  insertion clk_ring registers         0.942 to 0.970 ns, window 0.0 to 2.7, earliest u_ring/line_data[216]$_DFF_PP0_/CLK, latest u_ring/answer_data[1][8]$_DFFE_PP_/CLK
+PASS  skew clk_half                        0.034 ns, limit 0.6, u_estimator/result_code_rate[120]$_DFFE_PP0P_/CLK 2.300 to u_estimator/result_toggle$_DFFE_PP0P_/CLK 2.334
+PASS  skew clk_main                        0.372 ns, limit 0.6, u_ingest/u_delay_ram0/u_macro/B_CLK 2.107 to u_track/g_pending[0].params[62]$_DFF_PP0_/CLK 2.479
+PASS  skew clk_qtr                         0.062 ns, limit 0.6, u_combiner/combined[17]$_DFF_PP0_/CLK 2.600 to u_combiner/gain_q[9]$_DFF_PP0_/CLK 2.661
+PASS  skew clk_ring                        0.028 ns, limit 0.6, u_ring/line_data[216]$_DFF_PP0_/CLK 0.942 to u_ring/answer_data[1][8]$_DFFE_PP_/CLK 0.970
+PASS  pair clk_main to clk_main            0.347 ns over 120636 register pairs, limit 0.6, u_clocking/run$_DFF_PP0_/CLK 2.454 to u_ingest/u_delay_ram0/u_macro/B_CLK 2.107
+PASS  pair clk_main to clk_half            0.111 ns over 31067 register pairs, limit 0.6, u_track/g_rate[2].code[24]$_DFF_PP0_/CLK 2.411 to u_estimator/result_code_rate[88]$_DFFE_PP0P_/CLK 2.300
+PASS  pair clk_main to clk_qtr             0.298 ns over 124 register pairs, limit 0.6, u_regen/replica_q[3]$_DFFE_PP0P_/CLK 2.320 to u_combiner/replica_q_q[3]$_DFF_PP0_/CLK 2.618
+PASS  pair clk_half to clk_main            0.111 ns over 1626 register pairs, limit 0.6, u_estimator/result_code_rate[120]$_DFFE_PP0P_/CLK 2.300 to u_track/g_rate[2].code[24]$_DFF_PP0_/CLK 2.411
+PASS  pair clk_half to clk_half            0.029 ns over 45882 register pairs, limit 0.6, u_estimator/step[2]$_DFFE_PP0P_/CLK 2.305 to u_estimator/result_toggle$_DFFE_PP0P_/CLK 2.334
+note  pair clk_half to clk_qtr             no path
+PASS  pair clk_qtr to clk_main             0.315 ns over 40 register pairs, limit 0.6, u_combiner/clip_count[10]$_DFFE_PP0P_/CLK 2.661 to u_ring/response_hold[54]$_DFFE_PP_/CLK 2.346
+note  pair clk_qtr to clk_half             no path
+PASS  pair clk_qtr to clk_qtr              0.062 ns over 3873 register pairs, limit 0.6, u_combiner/gain_q[9]$_DFF_PP0_/CLK 2.661 to u_combiner/combined[17]$_DFF_PP0_/CLK 2.600
+16 passed, 0 failed
+
+Clock report, fast corner
+  layout     build/eco/finish/maritime_cmb.def
+  parasitics build/eco/finish/maritime_cmb.spef
+clock     sinks       count     min    mean     max  window
+clk_half  registers     403   0.987   0.993   1.010  1.9 to 3.0
+clk_main  registers   12045   0.998   1.034   1.089  1.9 to 2.7
+clk_main  memories        9   0.914   0.938   0.957  1.9 to 2.7
+clk_qtr   registers     168   1.130   1.136   1.155  1.9 to 3.0
+clk_ring  registers     790   0.396   0.405   0.409  0.0 to 2.7
+note  insertion clk_half registers         0.987 to 1.010 ns, window set at the slow corner
+note  insertion clk_main registers         0.998 to 1.089 ns, window set at the slow corner
+note  insertion clk_main memories          0.914 to 0.957 ns, window set at the slow corner
+note  insertion clk_qtr registers          1.130 to 1.155 ns, window set at the slow corner
+note  insertion clk_ring registers         0.396 to 0.409 ns, window set at the slow corner
+PASS  skew clk_half                        0.023 ns, limit 0.6, u_estimator/result_code_rate[19]$_DFFE_PP0P_/CLK 0.987 to u_estimator/result_toggle$_DFFE_PP0P_/CLK 1.010
+PASS  skew clk_main                        0.175 ns, limit 0.6, u_ingest/u_delay_ram0/u_macro/A_CLK 0.914 to g_engine[0].u_engine/ring[3][173]$_DFF_PP0_/CLK 1.089
+PASS  skew clk_qtr                         0.025 ns, limit 0.6, u_combiner/combined[1]$_DFF_PP0_/CLK 1.130 to u_combiner/gain_q[9]$_DFF_PP0_/CLK 1.155
+PASS  skew clk_ring                        0.013 ns, limit 0.6, u_ring/line_data[200]$_DFF_PP0_/CLK 0.396 to u_ring/line_data[278]$_DFF_PP0_/CLK 0.409
+PASS  pair clk_main to clk_main            0.148 ns over 120636 register pairs, limit 0.6, u_clocking/run$_DFF_PP0_/CLK 1.062 to u_ingest/u_delay_ram0/u_macro/A_CLK 0.914
+PASS  pair clk_main to clk_half            0.054 ns over 31067 register pairs, limit 0.6, u_track/g_rate[0].code[12]$_DFF_PP0_/CLK 1.042 to u_estimator/result_code_rate[12]$_DFFE_PP0P_/CLK 0.987
+PASS  pair clk_main to clk_qtr             0.121 ns over 124 register pairs, limit 0.6, u_ingest/delayed_sample[6]$_DFFE_PP0P_/CLK 1.011 to u_combiner/replay_q_q[6]$_DFF_PP0_/CLK 1.132
+PASS  pair clk_half to clk_main            0.079 ns over 1626 register pairs, limit 0.6, u_estimator/result_amplitude[2]$_DFFE_PP0P_/CLK 0.990 to u_track/position1[179]$_DFF_PP0_/CLK 1.070
+PASS  pair clk_half to clk_half            0.016 ns over 45882 register pairs, limit 0.6, u_estimator/step[2]$_DFFE_PP0P_/CLK 0.994 to u_estimator/result_toggle$_DFFE_PP0P_/CLK 1.010
+note  pair clk_half to clk_qtr             no path
+PASS  pair clk_qtr to clk_main             0.135 ns over 40 register pairs, limit 0.6, u_combiner/clip_count[10]$_DFFE_PP0P_/CLK 1.155 to u_ring/response_hold[54]$_DFFE_PP_/CLK 1.020
+note  pair clk_qtr to clk_half             no path
+PASS  pair clk_qtr to clk_qtr              0.025 ns over 3873 register pairs, limit 0.6, u_combiner/gain_q[9]$_DFF_PP0_/CLK 1.155 to u_combiner/combined[1]$_DFF_PP0_/CLK 1.130
+11 passed, 0 failed

@@ -1,0 +1,42 @@
+SIGNOFF FAIL maritime_cmb-eco (not signed off): 26 passed; failed: goals; not applicable: rebuilt, levels, faults, record; not run: bench, coverage, mutants
+
+check          status   items that did not pass
+antenna        pass     
+clocks         pass     
+constrained    pass     
+corners        pass     
+crossings      pass     
+design         pass     
+drc            pass     
+electrical     pass     
+equiv          pass     
+exceptions     pass     
+faults         n/a      
+frozen         pass     
+gatesim        pass     
+goals          error    bench_cycles_per_sample, bench_max_latency_samples, bench_max_latency_spread_samples, latency_change_between_runs
+grid           pass     
+ir             pass     
+levels         n/a      
+lock           pass     
+lvs            pass     
+macros         pass     
+parasitics     pass     
+placement      pass     
+power          pass     
+rebuilt        n/a      
+record         n/a      
+routing        pass     
+rtl            pass     
+sdc            pass     
+size           pass     
+slack          pass     
+structure      pass     
+
+setup_slack_ns       0.989722
+hold_slack_ns        0.054125
+clock_latency_ns     2.689890148809524
+clock_skew_ns        0.5566150000000003
+utilisation_pct      52.653591552424345
+placed_cells         48825
+router_violations    0
