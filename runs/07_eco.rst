@@ -134,7 +134,10 @@ Run    Commit   Checks                                        Verdict
                                                               (25 of 30), the rest passed
 16     b3b650b  whole sign-off of release 1.0, then of the    release 1.0: SIGNOFF PASS, 30
                 ECO, and every own check of both              passed, every own check passed;
-                                                              ECO: not finished in the session
+                                                              ECO: every check but drc passed,
+                                                              mutants open (25 of 30); drc and
+                                                              the own checks had not ended when
+                                                              the session stopped
 =====  =======  ============================================  ====================================
 
 The first partial run of run 15 used the first version of the bench patch,
@@ -189,8 +192,10 @@ increment after the saturation decision, against a period of 34.04 ns.
 - The mutant check of release 1.1 is one below its bar (signoff/pending),
   so release 1.1 is not signed off, and no ``--release`` run was made.
 - The ECO level of run 16, the ECO's whole sign-off in one run, was still
-  running when the session ended, so release 1.1 rests on the two partial
-  runs of run 15 on the same layout. Together they ran every check of the
+  in the kit's DRC deck when the session ended. Its other checks had all
+  passed but the mutant check, open at 25 of 30 as in run 15, so release
+  1.1 rests on the two partial runs of run 15 on the same layout for DRC
+  and the own checks. Together they ran every check of the
   configuration. The ECO's record (runs/signoff.csv) is not yet written.
 - The engine gate bench runs as an own check only, since the sign-off
   command's benches may not read inside the design.
