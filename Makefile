@@ -757,14 +757,13 @@ signoff:
 
 CI_OUT        = $(BUILD)/ci
 CI_CHECKS     = lock,design,bench,coverage,mutants
-CI_FLOW_STEPS = place check_flow equiv early_signoff check_floorplan check_flow_bad \
-                check_floorplan_bad eco_finish eco_early_signoff eco_function
 ECO_CHECKS    = lock,design,bench,frozen,equiv
 
-# The function group and the flow share the machine's 15 cores at these
-# fixed counts, whatever THREADS says.
-CI_JOBS       = 8
-CI_THREADS    = 6
+# The function group, the layout lane and the check lane share the
+# machine's 15 cores at these fixed counts, whatever THREADS says.
+CI_JOBS         = 8
+CI_THREADS      = 6
+CI_SIDE_THREADS = 2
 
 .PHONY: early_signoff eco_early_signoff eco_function
 
@@ -783,39 +782,14 @@ eco_function: eco_finish eco_synth $(BUILD)/finish/$(DESIGN_TOP).def
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only $(ECO_CHECKS) --out $(CI_OUT)/eco_function \
 	  -j $(THREADS)
 
-# The function group runs in the background while the flow steps run in
-# turn, each writing its own log to build/ci/. A failed flow step stops the
-# steps after it, and the target then still waits for the function group, so
-# that both verdicts are printed. It fails if either failed.
+# The steps and their lanes are listed in scripts/ci_run.sh. Each step
+# writes its log to build/ci/, and the target prints each step's verdict and
+# time. It fails if any step failed.
 ci:
 	signoff lock
-	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/function_time.txt
-	@start=$$(date +%s); \
-	( signoff run signoff/$(DESIGN_TOP).toml --only $(CI_CHECKS) --out $(CI_OUT)/function \
-	    -j $(CI_JOBS) > $(CI_OUT)/function.txt 2>&1; status=$$?; \
-	  echo $$(($$(date +%s) - start)) > $(CI_OUT)/function_time.txt; exit $$status ) & \
-	function_pid=$$!; \
-	echo "function group ($(CI_CHECKS)) in the background, -j $(CI_JOBS)"; \
-	echo "flow steps at $(CI_THREADS) threads"; \
-	flow_status=0; \
-	for step in $(CI_FLOW_STEPS); do \
-	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS) > $(CI_OUT)/$$step.txt 2>&1 || \
-	    flow_status=1; \
-	  verdict=pass; test $$flow_status -eq 0 || verdict=FAIL; \
-	  printf '%-20s %-4s %5d s  %s\n' $$step $$verdict $$(($$(date +%s) - begin)) $(CI_OUT)/$$step.txt; \
-	  if [ $$flow_status -ne 0 ]; then tail -n 20 $(CI_OUT)/$$step.txt; break; fi; \
-	done; \
-	flow_time=$$(($$(date +%s) - start)); \
-	wait $$function_pid; function_status=$$?; \
-	verdict=pass; test $$function_status -eq 0 || verdict=FAIL; \
-	printf '%-20s %-4s %5s s  %s\n' "function group" $$verdict \
-	  "$$(cat $(CI_OUT)/function_time.txt 2>/dev/null || echo '?')" $(CI_OUT)/function.txt; \
-	grep -E '^(PASS|FAIL|N/A|ERROR) ' $(CI_OUT)/function.txt | sed 's/^/  /'; \
-	tail -n 1 $(CI_OUT)/function.txt; \
-	echo "ci: flow $$flow_time s, wall $$(($$(date +%s) - start)) s"; \
-	test $$flow_status -eq 0 -a $$function_status -eq 0
+	@MAKE="$(MAKE)" CI_OUT=$(CI_OUT) DESIGN_TOP=$(DESIGN_TOP) CI_CHECKS=$(CI_CHECKS) \
+	  CI_JOBS=$(CI_JOBS) CI_THREADS=$(CI_THREADS) CI_SIDE_THREADS=$(CI_SIDE_THREADS) \
+	  bash scripts/ci_run.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIV_DIR) \
