@@ -20,7 +20,7 @@ specification.
 =================
 
 Release 1.1 is the current hand-off. It is the release 1.0 layout with the
-saturated-sample count added by an ECO (run record "Runs 15 and 16"), so
+saturated-sample count added by an ECO (run record "Runs 15 to 17"), so
 its outline, pins, abstract and port timing budgets are those of release
 1.0, and every released cell keeps its place. ``make eco_handoff`` writes
 the views of release 1.1 into build/eco/finish/, with the same file names

@@ -3,7 +3,7 @@
 ..  ===========================================================================
 
 =========================================
-Runs 15 and 16: release 1.1 ECO
+Runs 15 to 17: release 1.1 ECO
 =========================================
 
 1  Change and derivation
@@ -123,7 +123,13 @@ ECO_SIGNOFF_FLAGS=--record`` from a clean checkout of b3b650b with an empty
 build folder. Its flow rebuilt the release 1.0 database at the digests of
 run 14 and the ECO layout at the digests above, in about nine minutes, and
 release 1.0 passed its whole sign-off again with run 14's figures
-(runs/signoff/).
+(runs/signoff/). Its ECO level was stopped in the kit's DRC deck. Run 17
+is the same command from a clean checkout of 15bb435 with an empty build
+folder. It rebuilt both layouts with the same digests (release 1.0 DEF
+c2382869... and netlist 9719c53a..., ECO DEF 03bd1b6d... and netlist
+8fc2e1c1...), and ran both levels to the end with every own check and bad
+case of each. The excerpts in runs/signoff/ and runs/signoff/eco/ and the
+ECO's rows in runs/signoff.csv are run 17's.
 
 =====  =======  ============================================  ====================================
 Run    Commit   Checks                                        Verdict
@@ -138,12 +144,22 @@ Run    Commit   Checks                                        Verdict
                                                               mutants open (25 of 30); drc and
                                                               the own checks had not ended when
                                                               the session stopped
+17     15bb435  whole sign-off of release 1.0, then of the    release 1.0: SIGNOFF PASS, 30
+                ECO with ``--record``, and every own check    passed; ECO: SIGNOFF OPEN, 29
+                of both                                       passed, open: mutants (25 of 30);
+                                                              every own check and bad case of
+                                                              both passed (exit 0)
 =====  =======  ============================================  ====================================
+
+In run 17 the kit's DRC deck was the ECO level's last check, ending at
+3,200 s (862 rules, 0 violations). Its figures equal run 15's: setup +0.990
+ns, hold +0.054 ns, 98 cells added, 0 moved, 0 removed, 296 nets rerouted,
+IR drop 0.13%, 68.3 mW, coverage 99.2% of lines and 99.1% of branches.
 
 The first partial run of run 15 used the first version of the bench patch,
 so its four-state netlist runs had the bench without the engine gate
-stimulus. Its record of 14 figures was not kept, since run 16 was to write
-the ECO's record.
+stimulus. Its record of 14 figures was not kept, since a whole run was to
+write the ECO's record; run 17 wrote it.
 
 5  Before and after
 ===================
@@ -191,12 +207,9 @@ increment after the saturation decision, against a period of 34.04 ns.
 
 - The mutant check of release 1.1 is one below its bar (signoff/pending),
   so release 1.1 is not signed off, and no ``--release`` run was made.
-- The ECO level of run 16, the ECO's whole sign-off in one run, was still
-  in the kit's DRC deck when the session ended. Its other checks had all
-  passed but the mutant check, open at 25 of 30 as in run 15, so release
-  1.1 rests on the two partial runs of run 15 on the same layout for DRC
-  and the own checks. Together they ran every check of the
-  configuration. The ECO's record (runs/signoff.csv) is not yet written.
+- The ECO's whole sign-off in one run (run 17) is SIGNOFF OPEN with the
+  mutant check as its only open item; every other check passed, the kit's
+  DRC and LVS among them.
 - The engine gate bench runs as an own check only, since the sign-off
   command's benches may not read inside the design.
 - The layout picture with the new cells marked is runs/eco_route.png, and

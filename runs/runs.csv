@@ -16,3 +16,5 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 14,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
 15,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
 16,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+17,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+17,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13

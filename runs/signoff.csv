@@ -17,3 +17,21 @@ maritime_cmb,setup_slack_ns,0.995751
 maritime_cmb,synth_cells,37274
 maritime_cmb,timed_endpoints,80391
 maritime_cmb,wire_length_um,3.15954e+06
+maritime_cmb-eco,bench_cycles_per_sample,4
+maritime_cmb-eco,bench_latency_samples,2052
+maritime_cmb-eco,bench_latency_spread_samples,0
+maritime_cmb-eco,cell_area_um2,1.18825e+06
+maritime_cmb-eco,core_area_um2,3.87596e+06
+maritime_cmb-eco,die_area_um2,3.96426e+06
+maritime_cmb-eco,excepted_endpoints,1554
+maritime_cmb-eco,exceptions,18
+maritime_cmb-eco,hold_slack_ns,0.054125
+maritime_cmb-eco,latency_change_between_runs,0
+maritime_cmb-eco,max_delays_ns,8.51
+maritime_cmb-eco,multicycles,3
+maritime_cmb-eco,period_ns,8.51
+maritime_cmb-eco,power_mw,68.3136
+maritime_cmb-eco,setup_slack_ns,0.989722
+maritime_cmb-eco,synth_cells,37140
+maritime_cmb-eco,timed_endpoints,80491
+maritime_cmb-eco,wire_length_um,3.18819e+06

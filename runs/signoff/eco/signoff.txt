@@ -1,10 +1,12 @@
-SIGNOFF FAIL maritime_cmb-eco (not signed off): 26 passed; failed: goals; not applicable: rebuilt, levels, faults, record; not run: bench, coverage, mutants
+SIGNOFF OPEN maritime_cmb-eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
 check          status   items that did not pass
 antenna        pass     
+bench          pass     
 clocks         pass     
 constrained    pass     
 corners        pass     
+coverage       pass     
 crossings      pass     
 design         pass     
 drc            pass     
@@ -14,13 +16,14 @@ exceptions     pass
 faults         n/a      
 frozen         pass     
 gatesim        pass     
-goals          error    bench_cycles_per_sample, bench_max_latency_samples, bench_max_latency_spread_samples, latency_change_between_runs
+goals          pass     
 grid           pass     
 ir             pass     
 levels         n/a      
 lock           pass     
 lvs            pass     
 macros         pass     
+mutants        open     all
 parasitics     pass     
 placement      pass     
 power          pass     
