@@ -669,6 +669,41 @@ engine_gate_bad: $(ECO_DESIGN)
 	grep -m1 "FAIL .*$$check" $(ECO_DIR)/engine_gate_bad/sim.txt; \
 	echo "engine_gate refused $(ENGINE_GATE_CASE), as it must"
 
+# Survivor 9 of the release 1.1 mutant draw inverts bit 15 of the rounded
+# product in clips(), the saturation test of the count. This proof shows
+# that clips() with the bit inverted computes what clips() as written does,
+# so that no test can catch the mutant; clips() has no other use than the
+# count. Its bad case inverts bit 23, which the range test reads, and the
+# proof must find the difference.
+SURVIVOR_SOURCE = $(ECO_SOURCE)/rtl/cmb_combiner.sv
+SURVIVOR_FLIP   = rounded = product + 32'sd2048;
+SURVIVOR_BIT    = 15
+SURVIVOR_BAD    = 23
+
+# survivor_proof_run folder, bit
+survivor_proof_run = rm -rf $(1) && mkdir -p $(1)/in && \
+  python3 scripts/function_wrapper.py --source $(SURVIVOR_SOURCE) --function clips \
+    --module cmb_clips -o $(1)/in/reference.sv && \
+  python3 scripts/function_wrapper.py --source $(SURVIVOR_SOURCE) --function clips \
+    --module cmb_clips --flip "$(SURVIVOR_FLIP)" --bit $(2) --width 32 -o $(1)/in/candidate.sv && \
+  ($(call UNIT_EQUIV,$(realpath $(ECO_DIR))/$(notdir $(1)),cmb_clips,in/reference.sv,in/candidate.sv))
+
+.PHONY: survivor_proof survivor_proof_bad
+
+survivor_proof: $(ECO_DESIGN)
+	@$(call survivor_proof_run,$(ECO_DIR)/survivor_proof,$(SURVIVOR_BIT)); status=$$?; \
+	  grep -h 'Verdict' $(ECO_DIR)/survivor_proof/run.txt 2>/dev/null | tail -1 | sed 's/^.*Verdict/Verdict/'; \
+	  test $$status -eq 0 || echo "survivor_proof: bit $(SURVIVOR_BIT) not proved (exit $$status): $(ECO_DIR)/survivor_proof"; \
+	  exit $$status
+
+survivor_proof_bad: $(ECO_DESIGN)
+	@$(call survivor_proof_run,$(ECO_DIR)/survivor_proof_bad,$(SURVIVOR_BAD)); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_DIR)/survivor_proof_bad/run.txt; then \
+	    echo "survivor_proof refused bit $(SURVIVOR_BAD), as it must"; \
+	  else \
+	    echo "survivor_proof did not refuse bit $(SURVIVOR_BAD) (exit $$status): $(ECO_DIR)/survivor_proof_bad"; exit 1; \
+	  fi
+
 # The ECO layout with its new cells marked, whole and around the change.
 # Each picture shows exactly its area, so the marks can be placed on it.
 DIE_AREA = 0 0 2508.96 1580.04

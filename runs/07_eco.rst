@@ -207,6 +207,13 @@ increment after the saturation decision, against a period of 34.04 ns.
 
 - The mutant check of release 1.1 is one below its bar (signoff/pending),
   so release 1.1 is not signed off, and no ``--release`` run was made.
+- Survivor 9 is proved to change nothing: ``make survivor_proof`` proves
+  ``clips()`` with bit 15 of the rounded product inverted equal to
+  ``clips()`` as written, and ``make survivor_proof_bad`` shows the proof
+  finding the difference for bit 23. Both were run on the development
+  build after run 17 and run in CI; the proof is the project's, and the
+  sign-off command still counts the mutant as a survivor, since its own
+  proof of the whole design ends undecided.
 - The ECO's whole sign-off in one run (run 17) is SIGNOFF OPEN with the
   mutant check as its only open item; every other check passed, the kit's
   DRC and LVS among them.

@@ -12,8 +12,9 @@
 #   layout lane     routing and hand-off of release 1.0, the release 1.1 ECO
 #                   on it and the ECO's early sign-off, at CI_THREADS threads
 #   check lane      the flow and floorplan checks and their bad cases,
-#                   equivalence and early sign-off of the placed design, and
-#                   the ECO's synthesis at CI_SIDE_THREADS threads; then,
+#                   equivalence and early sign-off of the placed design, the
+#                   ECO's synthesis and the proof of mutant survivor 9 with
+#                   its bad case, at CI_SIDE_THREADS threads; then,
 #                   once the layout lane has made the ECO, the ECO's
 #                   function group
 #
@@ -36,7 +37,7 @@ done
 START_STEPS=(place scan_stitch eco_source)
 LAYOUT_STEPS=(eco_finish eco_early_signoff)
 CHECK_STEPS=(check_flow check_flow_bad check_floorplan check_floorplan_bad equiv early_signoff
-             eco_synth)
+             eco_synth survivor_proof survivor_proof_bad)
 AFTER_LAYOUT_STEPS=(eco_function)
 
 mkdir -p "$CI_OUT"
