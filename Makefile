@@ -2,10 +2,12 @@
 # Makefile : synthesis and layout of maritime_cmb
 # ============================================================================
 
-THREADS ?= 4
-BUILD   ?= build
+THREADS  ?= 4
+BUILD    ?= build
+# The layout settings of the level; the derivative's file includes this one.
+SETTINGS ?= flow/settings.mk
 
-include flow/settings.mk
+include $(SETTINGS)
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -39,11 +41,11 @@ export IO_PLACER_H IO_PLACER_V WEST_PINS EAST_PINS SOUTH_PINS NORTH_PINS
 export SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT SCAN_OUT_PORT
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
-export PLACE_DENSITY PLACE_SEED
+export PLACE_DENSITY PLACE_SEED NORTH_ENGINES
 
 SYNTH_SETTINGS     = DESIGN_TOP SYNTH_DONT_USE RESET_PORTS
 FLOORPLAN_SETTINGS = DESIGN_TOP SITE DONT_USE_CELLS CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
-                     MACRO_HALO NORTH_GAP ENGINE_DROP BANK_GAP IO_PLACER_H IO_PLACER_V \
+                     MACRO_HALO NORTH_GAP ENGINE_DROP NORTH_ENGINES BANK_GAP IO_PLACER_H IO_PLACER_V \
                      WEST_PINS EAST_PINS SOUTH_PINS NORTH_PINS \
                      SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT
 PDN_SETTINGS       = RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH \
@@ -205,7 +207,7 @@ STITCHED_DEF = $(BUILD)/scan_stitch/$(DESIGN_TOP).def
 SCAN_CHAIN_CASES = $(sort $(wildcard tests/cases/scan_chain_*.def))
 
 check_floorplan: $(STITCHED_DEF)
-	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings flow/settings.mk \
+	python3 scripts/check_floorplan.py --def $(STITCHED_DEF) --settings $(SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # The bad cases must be refused: this target fails if the check passes one.
@@ -213,7 +215,7 @@ check_floorplan: $(STITCHED_DEF)
 # case names the item that must refuse it in a line '# expect:'.
 check_floorplan_bad:
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --no-chains \
-	  --settings flow/settings.mk --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); then \
+	  --settings $(SETTINGS) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan refused the bad floorplan, as it must"; \
@@ -221,7 +223,7 @@ check_floorplan_bad:
 	@test -n "$(SCAN_CHAIN_CASES)" || (echo "no scan chain cases in tests/cases"; exit 1)
 	@for bad in $(SCAN_CHAIN_CASES); do \
 	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
-	  result=$$(python3 scripts/check_floorplan.py --def $$bad --settings flow/settings.mk \
+	  result=$$(python3 scripts/check_floorplan.py --def $$bad --settings $(SETTINGS) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)); status=$$?; \
 	  if [ $$status -eq 0 ]; then \
 	    echo "check_floorplan passed $$bad"; exit 1; \
@@ -233,16 +235,18 @@ check_floorplan_bad:
 	done
 
 # A small picture for the README and a large one for the run record.
+PICTURE_DIR ?= runs
+
 picture: $(PLACED_DEF)
-	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
+	DEF_FILE=$(PLACED_DEF) IMAGE=$(PICTURE_DIR)/place.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/place/picture_log.txt 2>&1 || (tail -20 $(BUILD)/place/picture_log.txt; exit 1)
-	DEF_FILE=$(PLACED_DEF) IMAGE=runs/place_large.png IMAGE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl \
+	DEF_FILE=$(PLACED_DEF) IMAGE=$(PICTURE_DIR)/place_large.png IMAGE_WIDTH=1600 $(PICTURE_RUN) flow/picture.tcl \
 	  >> $(BUILD)/place/picture_log.txt 2>&1 || (tail -20 $(BUILD)/place/picture_log.txt; exit 1)
 
 ROUTED_DEF = $(BUILD)/finish/$(DESIGN_TOP).def
 
 picture_routed: $(ROUTED_DEF)
-	DEF_FILE=$(ROUTED_DEF) IMAGE=runs/route.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
+	DEF_FILE=$(ROUTED_DEF) IMAGE=$(PICTURE_DIR)/route.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/finish/picture_log.txt 2>&1 || (tail -20 $(BUILD)/finish/picture_log.txt; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -294,8 +298,11 @@ GATE_MODELS     = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcel
                   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(foreach m,$(MACROS),$(SRAM_DIR)/verilog/$(m).v)
 
-SCAN_BAD_CASE   = tests/cases/scan_shift_bad.v
-RESET_BAD_CASE  = tests/cases/reset_state_bad.v
+# The gate-level benches; the derivative's are in its patched copy.
+TB_DIR         ?= tb
+
+SCAN_BAD_CASE  ?= tests/cases/scan_shift_bad.v
+RESET_BAD_CASE ?= tests/cases/reset_state_bad.v
 CLOCK_BAD_CASE  = tests/cases/clock_late_leaf.tcl
 CROSS_BAD_CASE  = tests/cases/crossing_unexplained.sdc
 
@@ -313,13 +320,13 @@ scan_shift_run = rm -rf $(3) && mkdir -p $(3) && \
   python3 scripts/scan_chains.py --netlist $(1) --models $(GATE_MODELS) \
     $(if $(2),--stitch-report $(2)) --table $(3)/chains.txt --arguments $(3)/chains.f \
     > $(3)/trace.txt 2>&1 && \
-  printf '%s\n' $(GATE_MODELS) $(1) tb/scan/tb_scan_shift.sv > $(3)/files.f && \
+  printf '%s\n' $(GATE_MODELS) $(1) $(TB_DIR)/scan/tb_scan_shift.sv > $(3)/files.f && \
   $(call sim_gate,$(3)/files.f,tb_scan_shift,1,$(3)/chains.f) > $(3)/sim.txt 2>&1 && \
   grep -q '^SCAN PASS' $(3)/sim.txt
 
 # reset_state_run netlist, folder
 reset_state_run = rm -rf $(2) && mkdir -p $(2) && \
-  printf '%s\n' $(GATE_MODELS) $(1) tb/gate/tb_reset_state.sv > $(2)/files.f && \
+  printf '%s\n' $(GATE_MODELS) $(1) $(TB_DIR)/gate/tb_reset_state.sv > $(2)/files.f && \
   $(call sim_gate,$(2)/files.f,tb_reset_state,1,) > $(2)/sim.txt 2>&1 && \
   grep -q '^RESET STATE PASS' $(2)/sim.txt
 
@@ -446,7 +453,7 @@ crossing_report_bad: $(ROUTED_DEF)
 # in the LEF and are not counted.
 check_floorplan_routed: $(ROUTED_DEF)
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --settings flow/settings.mk \
+	@python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --settings $(SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(OWN_DIR)/floorplan_routed.txt; status=$$?; \
 	  cat $(OWN_DIR)/floorplan_routed.txt; exit $$status
 
@@ -461,7 +468,8 @@ HANDOFF_FILES  = $(foreach mode,$(HANDOFF_MODES),$(ROUTED_DIR)/$(DESIGN_TOP)_$(m
                  $(foreach corner,$(VIEW_CORNERS),$(ROUTED_DIR)/$(DESIGN_TOP)_$(corner).lib) \
                  $(ROUTED_DIR)/$(DESIGN_TOP).lef
 HANDOFF_VIEWS  = $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(ROUTED_DIR)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_CASES  = $(sort $(wildcard tests/cases/handoff_*))
+HANDOFF_CASE_DIR ?= tests/cases
+HANDOFF_CASES  = $(sort $(wildcard $(HANDOFF_CASE_DIR)/handoff_*))
 
 # handoff_check_run folder, inputs
 handoff_check_run = python3 scripts/check_handoff.py --top $(DESIGN_TOP) --netlist $(ROUTED_NETLIST) \
@@ -499,7 +507,7 @@ handoff_check_bad: $(ROUTED_DEF) $(ROUTED_DIR)/$(DESIGN_TOP)_slow.lib
 	  echo "handoff_check refused $$bad on $$check, as it must"; \
 	done
 
-REPORTS_DIR = runs/reports
+REPORTS_DIR ?= runs/reports
 
 # The clock and crossing reports of a routed build, each under a line that
 # names its source, to be kept with the run record: make reports RUN=09.
@@ -536,7 +544,6 @@ reports:
 # The least slacks at the SRAM pins of a routed build, one timing session
 # for each corner with the handed-off functional constraints, written to
 # runs/reports/ under a line that names the run: make sram_report RUN=14.
-SRAM_COUNT = 7
 SRAM_CASES = $(sort $(wildcard tests/cases/sram_report_*.sdc))
 sram_slacks_run = SRAM_TOP=$(DESIGN_TOP) SRAM_COUNT=$(SRAM_COUNT) SRAM_NETLIST=$(ROUTED_NETLIST) \
   SRAM_SPEF=$(ROUTED_SPEF) $(STA) -no_init -exit scripts/sram_slacks.tcl
@@ -641,10 +648,15 @@ ENGINE_GATE_BENCH = tb_engine_gate
 ENGINE_GATE_ARGS  = +test=code +seed=6 +gate_check +period_ns=8.51
 ENGINE_GATE_CASE  = tests/cases/engine_gate_stuck.patch
 
+# The patched copy that the bench runs on; the derivative passes its own.
+GATE_SOURCE ?= $(ECO_SOURCE)
+GATE_DESIGN ?= $(ECO_DESIGN)
+GATE_DIR    ?= $(ECO_DIR)
+
 # engine_gate_run source folder, folder
 engine_gate_run = rm -rf $(2) && mkdir -p $(2) && \
   python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-    $(ECO_DESIGN) | sed 's|^$(ECO_SOURCE)/|$(1)/|' > $(2)/design.f && \
+    $(GATE_DESIGN) | sed 's|^$(GATE_SOURCE)/|$(1)/|' > $(2)/design.f && \
   { printf '%s\n' $(GATE_MODELS); cat $(2)/design.f; echo $(1)/tb/$(ENGINE_GATE_BENCH).sv; } > $(2)/files.f && \
   printf '%s\n' $(ENGINE_GATE_ARGS) > $(2)/plusargs.f && \
   $(call sim_gate,$(2)/files.f,$(ENGINE_GATE_BENCH),6,$(2)/plusargs.f) > $(2)/sim.txt 2>&1 && \
@@ -652,21 +664,21 @@ engine_gate_run = rm -rf $(2) && mkdir -p $(2) && \
 
 .PHONY: engine_gate engine_gate_bad
 
-engine_gate: $(ECO_DESIGN)
-	@$(call engine_gate_run,$(ECO_SOURCE),$(ECO_DIR)/engine_gate); status=$$?; \
-	  grep -E 'engine clock gates|BENCH (PASS|FAIL)' $(ECO_DIR)/engine_gate/sim.txt | tail -3; exit $$status
+engine_gate: $(GATE_DESIGN)
+	@$(call engine_gate_run,$(GATE_SOURCE),$(GATE_DIR)/engine_gate); status=$$?; \
+	  grep -E 'engine clock gates|BENCH (PASS|FAIL)' $(GATE_DIR)/engine_gate/sim.txt | tail -3; exit $$status
 
-engine_gate_bad: $(ECO_DESIGN)
-	@rm -rf $(ECO_DIR)/engine_gate_case && cp -r $(ECO_SOURCE) $(ECO_DIR)/engine_gate_case
-	@patch -p1 -s -d $(ECO_DIR)/engine_gate_case < $(ENGINE_GATE_CASE)
+engine_gate_bad: $(GATE_DESIGN)
+	@rm -rf $(GATE_DIR)/engine_gate_case && cp -r $(GATE_SOURCE) $(GATE_DIR)/engine_gate_case
+	@patch -p1 -s -d $(GATE_DIR)/engine_gate_case < $(ENGINE_GATE_CASE)
 	@check=$$(sed -n 's/^# expect: *//p' $(ENGINE_GATE_CASE)); \
-	if $(call engine_gate_run,$(ECO_DIR)/engine_gate_case,$(ECO_DIR)/engine_gate_bad); then \
+	if $(call engine_gate_run,$(GATE_DIR)/engine_gate_case,$(GATE_DIR)/engine_gate_bad); then \
 	  echo "engine_gate passed $(ENGINE_GATE_CASE)"; exit 1; \
-	elif [ -z "$$check" ] || ! grep -q "FAIL .*$$check" $(ECO_DIR)/engine_gate_bad/sim.txt || \
-	    ! grep -q "^BENCH FAIL" $(ECO_DIR)/engine_gate_bad/sim.txt; then \
-	  echo "engine_gate did not refuse $(ENGINE_GATE_CASE) on '$$check': $(ECO_DIR)/engine_gate_bad"; exit 1; \
+	elif [ -z "$$check" ] || ! grep -q "FAIL .*$$check" $(GATE_DIR)/engine_gate_bad/sim.txt || \
+	    ! grep -q "^BENCH FAIL" $(GATE_DIR)/engine_gate_bad/sim.txt; then \
+	  echo "engine_gate did not refuse $(ENGINE_GATE_CASE) on '$$check': $(GATE_DIR)/engine_gate_bad"; exit 1; \
 	fi; \
-	grep -m1 "FAIL .*$$check" $(ECO_DIR)/engine_gate_bad/sim.txt; \
+	grep -m1 "FAIL .*$$check" $(GATE_DIR)/engine_gate_bad/sim.txt; \
 	echo "engine_gate refused $(ENGINE_GATE_CASE), as it must"
 
 # Survivor 9 of the release 1.1 mutant draw inverts bit 15 of the rounded
@@ -726,16 +738,72 @@ eco_handoff: eco_route eco_synth
 	@$(ECO_MAKE) handoff
 
 # ----------------------------------------------------------------------------
+# Release 1.2: the twelve-channel derivative maritime_cmb12
+# ----------------------------------------------------------------------------
+
+# The released RTL and bench with the patches of release 1.1 and then the
+# derivative's own (top cell name, three engines, bench), in a copy with its
+# own design description. Its layout is a second flat level with its own
+# settings and build folder; every target of this Makefile runs on it as
+# cmb12_TARGET, for example make cmb12_place or make cmb12_scan_shift.
+CMB12_TOP      = maritime_cmb12
+CMB12_DIR      = $(BUILD)/cmb12
+CMB12_SOURCE   = $(CMB12_DIR)/source
+CMB12_DESIGN   = $(CMB12_DIR)/design.json
+CMB12_PATCHES  = $(sort $(wildcard cmb12/*.patch))
+CMB12_RUNS     = cmb12/bench_runs.txt
+CMB12_RENAME   = rtl/maritime_cmb.sv=rtl/maritime_cmb12.sv
+CMB12_RTL      = $(addprefix $(CMB12_SOURCE)/,$(subst rtl/maritime_cmb.sv,rtl/maritime_cmb12.sv,\
+                   $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+CMB12_CASES    = tests/cases/cmb12
+CMB12_MAKE     = $(MAKE) --no-print-directory SETTINGS=flow/maritime_cmb12.mk BUILD=$(CMB12_DIR) \
+                 RTL_FILES="$(CMB12_RTL)" TB_DIR=$(CMB12_SOURCE)/tb \
+                 GATE_SOURCE=$(CMB12_SOURCE) GATE_DESIGN=$(CMB12_DESIGN) GATE_DIR=$(CMB12_DIR) \
+                 SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                 HANDOFF_CASE_DIR=$(CMB12_CASES) REPORTS_DIR=runs/reports/cmb12 PICTURE_DIR=runs/cmb12
+
+.PHONY: cmb12_source
+
+$(CMB12_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(CMB12_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
+	  scripts/eco_design.py
+
+$(CMB12_DESIGN): $(CMB12_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" -a -n "$(CMB12_PATCHES)" || (echo "cmb12: no patches"; exit 1)
+	@rm -rf $(CMB12_SOURCE)/rtl $(CMB12_SOURCE)/tb $(CMB12_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(CMB12_SOURCE)/
+	@for patch in $(ECO_PATCHES) $(CMB12_PATCHES); do \
+	  echo "cmb12: $$patch"; patch -p1 -s -d $(CMB12_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(CMB12_SOURCE)/design.json $(CMB12_SOURCE) --top $(CMB12_TOP) \
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) > $@.tmp && mv $@.tmp $@
+
+cmb12_source: $(CMB12_DESIGN)
+
+cmb12_%: $(CMB12_DESIGN)
+	@$(CMB12_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_FLAGS     ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-OWN_CHECKS         = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
-                     handoff_check
-OWN_BAD_CHECKS     = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
-                     check_floorplan_bad handoff_check_bad
-ECO_OWN_CHECKS     = $(OWN_CHECKS) engine_gate $(OWN_BAD_CHECKS) engine_gate_bad
+SIGNOFF_FLAGS       ?=
+ECO_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
+CMB12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+OWN_CHECKS           = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
+                       handoff_check
+OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
+                       check_floorplan_bad handoff_check_bad
+ECO_OWN_CHECKS       = $(OWN_CHECKS) engine_gate survivor_proof $(OWN_BAD_CHECKS) engine_gate_bad \
+                       survivor_proof_bad
+CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count $(OWN_BAD_CHECKS) \
+                       sram_report_bad engine_gate_bad bench_count_bad
+
+# The three levels are signed off side by side, each with this many cores
+# for the sign-off command and its own checks. The layouts are built first,
+# at THREADS, since the router repeats a run exactly only at a fixed count.
+LEVEL_THREADS ?= 5
 
 # signoff_level configuration, out folder, flags, make command and target
 # prefix, own folder, excerpt folder, own checks. Every check runs, even after one fails, and the level
@@ -743,7 +811,7 @@ ECO_OWN_CHECKS     = $(OWN_CHECKS) engine_gate $(OWN_BAD_CHECKS) engine_gate_bad
 define signoff_level
 status=0; \
 echo "signoff: $(2)_log.txt"; \
-signoff run signoff/$(1).toml -D build=$(BUILD) --out $(2) -j $(THREADS) $(3) \
+signoff run signoff/$(1).toml -D build=$(BUILD) --out $(2) -j $(LEVEL_THREADS) $(3) \
   > $(2)_log.txt 2>&1 || status=1; \
 tail -1 $(2)_log.txt; \
 mkdir -p $(5); \
@@ -759,31 +827,51 @@ python3 scripts/signoff_excerpts.py --signoff $(2)/report.json \
 test $$status -eq 0
 endef
 
-# The own checks of the ECO layout run in a make of the ECO's build folder,
-# and the engine gate bench in this one, on the patched copy.
-eco_check_engine_gate:
-	@$(MAKE) --no-print-directory engine_gate
+LEVEL_MAKE = $(MAKE) --no-print-directory THREADS=$(LEVEL_THREADS)
 
-eco_check_engine_gate_bad:
-	@$(MAKE) --no-print-directory engine_gate_bad
+# The own checks of the ECO layout run in a make of the ECO's build folder,
+# and the engine gate bench and the survivor proof in this one, on the
+# patched copy.
+eco_check_engine_gate eco_check_engine_gate_bad eco_check_survivor_proof eco_check_survivor_proof_bad:
+	@$(MAKE) --no-print-directory $(patsubst eco_check_%,%,$@)
 
 eco_check_%:
 	@$(ECO_MAKE) $*
 
-# Release 1.0's database and its sign-off first, then the ECO of release
-# 1.1 on it and its sign-off. A run that moves the recorded figures takes
-# SIGNOFF_FLAGS=--record.
+# The SRAM slack report of the derivative is written to its reports folder
+# under the run that RUN names.
+own12_sram_report:
+	@$(CMB12_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+own12_%:
+	@$(CMB12_MAKE) $*
+
+# Release 1.0's database, the ECO of release 1.1 on it and the derivative
+# are built, and the three levels are then signed off side by side, each
+# with its own checks. Each level's lines are printed once it ends. A run
+# that moves the recorded figures takes SIGNOFF_FLAGS=--record.
+SIGNOFF_DIR = $(BUILD)/signoff
+
 signoff:
 	$(MAKE) handoff
 	$(MAKE) eco_handoff
+	$(MAKE) cmb12_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	($(call signoff_level,$(DESIGN_TOP),$(BUILD)/signoff/full,$(SIGNOFF_FLAGS),$(MAKE) --no-print-directory ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))) || status=1; \
-	($(call signoff_level,$(DESIGN_TOP)_eco,$(BUILD)/signoff/eco,$(ECO_SIGNOFF_FLAGS),$(MAKE) --no-print-directory eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))) || status=1; \
+	($(call signoff_level,$(DESIGN_TOP),$(SIGNOFF_DIR)/full,$(SIGNOFF_FLAGS),$(LEVEL_MAKE) ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))) \
+	  > $(SIGNOFF_DIR)/full_level.txt 2>&1 & full=$$!; \
+	($(call signoff_level,$(DESIGN_TOP)_eco,$(SIGNOFF_DIR)/eco,$(ECO_SIGNOFF_FLAGS),$(LEVEL_MAKE) eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))) \
+	  > $(SIGNOFF_DIR)/eco_level.txt 2>&1 & eco=$$!; \
+	($(call signoff_level,$(CMB12_TOP),$(SIGNOFF_DIR)/cmb12,$(CMB12_SIGNOFF_FLAGS),$(LEVEL_MAKE) own12_,$(CMB12_DIR)/own,runs/signoff/cmb12,$(CMB12_OWN_CHECKS))) \
+	  > $(SIGNOFF_DIR)/cmb12_level.txt 2>&1 & cmb12=$$!; \
+	for level in full eco cmb12; do \
+	  eval wait \$$$$level || status=1; \
+	  echo "== level $$level"; cat $(SIGNOFF_DIR)/$${level}_level.txt; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -794,11 +882,13 @@ CI_OUT        = $(BUILD)/ci
 CI_CHECKS     = lock,design,bench,coverage,mutants
 ECO_CHECKS    = lock,design,bench,frozen,equiv
 
-# The function group, the layout lane and the check lane share the
-# machine's 15 cores at these fixed counts, whatever THREADS says.
-CI_JOBS         = 8
-CI_THREADS      = 6
-CI_SIDE_THREADS = 2
+# The function groups and the three lanes share the machine's 15 cores at
+# these fixed counts, whatever THREADS says.
+CI_JOBS         = 5
+CI12_JOBS       = 5
+CI_THREADS      = 4
+CI_SIDE_THREADS = 1
+CI12_THREADS    = 2
 
 .PHONY: early_signoff eco_early_signoff eco_function
 
@@ -822,9 +912,9 @@ eco_function: eco_finish eco_synth $(BUILD)/finish/$(DESIGN_TOP).def
 # time. It fails if any step failed.
 ci:
 	signoff lock
-	@MAKE="$(MAKE)" CI_OUT=$(CI_OUT) DESIGN_TOP=$(DESIGN_TOP) CI_CHECKS=$(CI_CHECKS) \
-	  CI_JOBS=$(CI_JOBS) CI_THREADS=$(CI_THREADS) CI_SIDE_THREADS=$(CI_SIDE_THREADS) \
-	  bash scripts/ci_run.sh
+	@MAKE="$(MAKE)" CI_OUT=$(CI_OUT) DESIGN_TOP=$(DESIGN_TOP) CMB12_TOP=$(CMB12_TOP) \
+	  CI_CHECKS=$(CI_CHECKS) CI_JOBS=$(CI_JOBS) CI12_JOBS=$(CI12_JOBS) CI_THREADS=$(CI_THREADS) \
+	  CI_SIDE_THREADS=$(CI_SIDE_THREADS) CI12_THREADS=$(CI12_THREADS) bash scripts/ci_run.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIV_DIR) \

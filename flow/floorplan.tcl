@@ -117,13 +117,25 @@ put_macro $delay1 $delay1_x 0 MX
 put_macro $delay0 [expr {$delay1_x - $delay_width - 2 * $halo}] 0 MX
 
 # North edge, pins facing south, with the ring pins between engines 0 and 1.
+# A third engine's memory stands in the north-east corner, above the
+# combiner and the DAC pins, with engine 1's two halos west of it.
 set north_y [expr {$core_height - $code_height}]
+set north_count $::env(NORTH_ENGINES)
+if {$north_count != 2 && $north_count != 3 || [llength $engines] < $north_count} {
+  error "floorplan: NORTH_ENGINES is $north_count with [llength $engines] engines"
+}
 put_macro [lindex $engines 0] 0 $north_y R0
-put_macro [lindex $engines 1] [expr {$code_width + $::env(NORTH_GAP)}] $north_y R0
+if {$north_count == 2} {
+  put_macro [lindex $engines 1] [expr {$code_width + $::env(NORTH_GAP)}] $north_y R0
+} else {
+  set corner_x [snap [expr {$core_width - $code_width}] $site_width]
+  put_macro [lindex $engines 2] $corner_x $north_y R0
+  put_macro [lindex $engines 1] [expr {$corner_x - $code_width - 2 * $halo}] $north_y R0
+}
 
 # Further engines stand in the east, one below the other, and push the DAC
 # pins south of them.
-set east_engines [lrange $engines 2 end]
+set east_engines [lrange $engines $north_count end]
 set step 1
 foreach inst $east_engines {
   put_macro $inst [expr {$core_width - $code_width}] \
@@ -177,7 +189,7 @@ lassign [box_of [lindex $engines 0]] - engine_bottom north_low -
 lassign [box_of [lindex $engines 1]] north_high - - -
 
 set east_top [expr {$core_y1 - $halo}]
-foreach inst $east_engines {
+foreach inst [lrange $engines 2 end] {
   lassign [box_of $inst] - east_top - -
   set east_top [expr {$east_top - $halo}]
 }

@@ -16,6 +16,10 @@ RC_FILE           = $(PLATFORM_DIR)/setRC.tcl
 SLOW_CELL_LIB     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_CELL_LIB     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+# Seven SRAMs: two delay line halves, a code memory for each of the two
+# engines and one for tracking, and two parameter banks.
+SRAM_COUNT        = 7
+
 MACROS            = RM_IHPSG13_2P_512x32_c2_bm_bist \
                     RM_IHPSG13_1P_512x64_c2_bm_bist \
                     RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -55,8 +59,13 @@ MACRO_HALO        = 20
 
 # Space between the two north code memories for the ring pins.
 NORTH_GAP         = 220
-# Code memories of engines beyond the second stand in the east, this far
-# apart below the north edge of the core.
+# Code memories on the north edge. With two, engine 1's stands NORTH_GAP
+# east of engine 0's; with three, engine 2's stands in the north-east
+# corner, engine 1's two halos west of it, and the ring pins take the gap
+# that is left between engines 0 and 1.
+NORTH_ENGINES     = 2
+# Code memories of engines beyond those on the north edge stand in the
+# east, this far apart below the north edge of the core.
 ENGINE_DROP       = 330
 # Space between the two parameter banks, which stand back to back. Two
 # halos, so that neither bank stands in the other's halo.

@@ -28,8 +28,11 @@ MEMORIES = [
     ("u_ring/u_bank1/*",            "either", "centre"),
 ]
 
-# Code memories of engines beyond the second, none to two of them.
+# Code memories of engines beyond the second, none to two of them. With
+# NORTH_ENGINES = 3 in the settings, engine 2's stands in the north-east
+# corner instead.
 FURTHER_ENGINES = ("g_engine[[][2-9][]].u_engine/*", "south", "east half", 2)
+NORTH_EAST_ENGINE = ("g_engine[[]2[]].u_engine/*", "south", "north-east corner")
 
 # Scan chains: ports, cell pins, the spread of chain lengths in flops, and the
 # synchronizer first stages that only their own second stage may follow.
@@ -57,7 +60,9 @@ def read_text(path):
 
 
 def read_settings(path):
-    """Plain 'NAME = value' lines with continuations; make functions are kept as text."""
+    """Plain 'NAME = value' lines with continuations, and 'include FILE' lines
+    (from the project's root), whose settings the later lines override; make
+    functions are kept as text."""
     settings = {}
     lines = read_text(path).split("\n")
     index = 0
@@ -72,6 +77,10 @@ def read_settings(path):
         index += 1
         text = line.split("#", 1)[0].strip()
         if not text:
+            continue
+        included = re.fullmatch(r"include\s+(\S+)", text)
+        if included:
+            settings.update(read_settings(included.group(1)))
             continue
         match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)\s*[:?]?=\s*(.*)", text)
         if not match:
@@ -286,7 +295,7 @@ def check(layout, settings, layers, masters, sites, report):
                 f"{len(rows_in)} rows and {len(cells_in)} cells inside macro halos"
                 + (f", such as {cells_in[0]}" if cells_in else ""))
 
-    check_arrangement(macros, masters, core, report)
+    check_arrangement(macros, masters, core, int(settings.get("NORTH_ENGINES", "2")), report)
 
     # pins
     die = layout["die"]
@@ -320,7 +329,7 @@ def check(layout, settings, layers, masters, sites, report):
                 f"pins and tracks on {', '.join(used)}; supply pins on {', '.join(supply_layers) or 'none'}")
 
 
-def check_arrangement(macros, masters, core, report):
+def check_arrangement(macros, masters, core, north_engines, report):
     """Each memory faces and stands as the floorplan has it."""
     core_mid_x = (core[0] + core[2]) / 2
     core_mid_y = (core[1] + core[3]) / 2
@@ -330,6 +339,12 @@ def check_arrangement(macros, masters, core, report):
         problems.append(f"{FURTHER_ENGINES[0]}: {len(further)} instances")
     placements = [(pattern, facing, where, [c for c in macros if fnmatch.fnmatchcase(c["name"], pattern)])
                   for pattern, facing, where in MEMORIES]
+    if north_engines == 3:
+        corner = [c for c in further if fnmatch.fnmatchcase(c["name"], NORTH_EAST_ENGINE[0])]
+        further = [c for c in further if c not in corner]
+        placements.append((NORTH_EAST_ENGINE[0], NORTH_EAST_ENGINE[1], NORTH_EAST_ENGINE[2], corner))
+    elif north_engines != 2:
+        problems.append(f"NORTH_ENGINES is {north_engines}, the floorplan has 2 or 3")
     placements += [(c["name"], FURTHER_ENGINES[1], FURTHER_ENGINES[2], [c]) for c in further]
     for pattern, facing, where, found in placements:
         if len(found) != 1:
@@ -342,6 +357,7 @@ def check_arrangement(macros, masters, core, report):
             "south edge": abs(box[1] - core[1]) < 4,
             "north edge": abs(box[3] - core[3]) < 4,
             "east half": box[0] > core_mid_x - 1 and abs(box[3] - core[3]) >= 4,
+            "north-east corner": abs(box[3] - core[3]) < 4 and abs(box[2] - core[2]) < 4,
             "centre": True,
         }[where]
         if facing != "either" and side != facing or not stands:

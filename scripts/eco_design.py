@@ -6,11 +6,15 @@
 
 Paths in the description count from the project's root, so the RTL, bench
 and model paths of the patched description are moved into the copy. The
-specification and flow entries stay with the project.
+specification and flow entries stay with the project. A derivative names
+its own top cell with --top, a file that its patches renamed with --rename,
+and its bench's run arguments with --plusargs (a file of one run a line).
 
-    eco_design.py PATCHED_DESIGN.json COPY_FOLDER
+    eco_design.py PATCHED_DESIGN.json COPY_FOLDER [--top NAME]
+                  [--rename OLD=NEW ...] [--plusargs FILE]
 """
 
+import argparse
 import json
 import os
 import sys
@@ -21,17 +25,35 @@ def moved(paths, folder):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    source, folder = sys.argv[1:]
-    with open(source) as stream:
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("design")
+    parser.add_argument("folder")
+    parser.add_argument("--top")
+    parser.add_argument("--rename", action="append", default=[])
+    parser.add_argument("--plusargs")
+    args = parser.parse_args()
+    with open(args.design) as stream:
         design = json.load(stream)
-    design["files"] = moved(design["files"], folder)
-    design["inc"] = moved(design.get("inc", []), folder)
+    for rename in args.rename:
+        old, sep, new = rename.partition("=")
+        if not sep or old not in design["files"]:
+            sys.exit(f"eco_design: cannot rename {rename}: no such file in the description")
+        design["files"] = [new if path == old else path for path in design["files"]]
+    if args.top:
+        design["top"] = args.top
+    if args.plusargs:
+        with open(args.plusargs) as stream:
+            runs = [line.strip() for line in stream
+                    if line.strip() and not line.lstrip().startswith("#")]
+        if not runs:
+            sys.exit(f"eco_design: no runs in {args.plusargs}")
+        design["bench"]["plusargs"] = runs
+    design["files"] = moved(design["files"], args.folder)
+    design["inc"] = moved(design.get("inc", []), args.folder)
     bench = design["bench"]
-    bench["files"] = moved(bench["files"], folder)
-    bench["inc"] = moved(bench.get("inc", []), folder)
-    design["model"] = os.path.join(folder, design["model"])
+    bench["files"] = moved(bench["files"], args.folder)
+    bench["inc"] = moved(bench.get("inc", []), args.folder)
+    design["model"] = os.path.join(args.folder, design["model"])
     for path in design["files"] + bench["files"] + [design["model"]]:
         if not os.path.isfile(path):
             sys.exit(f"eco_design: {path} is missing from the copy")
