@@ -687,7 +687,9 @@ engine_gate_bad: $(GATE_DESIGN)
 # so that no test can catch the mutant; clips() has no other use than the
 # count. Its bad case inverts bit 23, which the range test reads, and the
 # proof must find the difference.
-SURVIVOR_SOURCE = $(ECO_SOURCE)/rtl/cmb_combiner.sv
+SURVIVOR_DIR    ?= $(ECO_DIR)
+SURVIVOR_DESIGN ?= $(ECO_DESIGN)
+SURVIVOR_SOURCE ?= $(ECO_SOURCE)/rtl/cmb_combiner.sv
 SURVIVOR_FLIP   = rounded = product + 32'sd2048;
 SURVIVOR_BIT    = 15
 SURVIVOR_BAD    = 23
@@ -698,22 +700,22 @@ survivor_proof_run = rm -rf $(1) && mkdir -p $(1)/in && \
     --module cmb_clips -o $(1)/in/reference.sv && \
   python3 scripts/function_wrapper.py --source $(SURVIVOR_SOURCE) --function clips \
     --module cmb_clips --flip "$(SURVIVOR_FLIP)" --bit $(2) --width 32 -o $(1)/in/candidate.sv && \
-  ($(call UNIT_EQUIV,$(realpath $(ECO_DIR))/$(notdir $(1)),cmb_clips,in/reference.sv,in/candidate.sv))
+  ($(call UNIT_EQUIV,$(realpath $(SURVIVOR_DIR))/$(notdir $(1)),cmb_clips,in/reference.sv,in/candidate.sv))
 
 .PHONY: survivor_proof survivor_proof_bad
 
-survivor_proof: $(ECO_DESIGN)
-	@$(call survivor_proof_run,$(ECO_DIR)/survivor_proof,$(SURVIVOR_BIT)); status=$$?; \
-	  grep -h 'Verdict' $(ECO_DIR)/survivor_proof/run.txt 2>/dev/null | tail -1 | sed 's/^.*Verdict/Verdict/'; \
-	  test $$status -eq 0 || echo "survivor_proof: bit $(SURVIVOR_BIT) not proved (exit $$status): $(ECO_DIR)/survivor_proof"; \
+survivor_proof: $(SURVIVOR_DESIGN)
+	@$(call survivor_proof_run,$(SURVIVOR_DIR)/survivor_proof,$(SURVIVOR_BIT)); status=$$?; \
+	  grep -h 'Verdict' $(SURVIVOR_DIR)/survivor_proof/run.txt 2>/dev/null | tail -1 | sed 's/^.*Verdict/Verdict/'; \
+	  test $$status -eq 0 || echo "survivor_proof: bit $(SURVIVOR_BIT) not proved (exit $$status): $(SURVIVOR_DIR)/survivor_proof"; \
 	  exit $$status
 
-survivor_proof_bad: $(ECO_DESIGN)
-	@$(call survivor_proof_run,$(ECO_DIR)/survivor_proof_bad,$(SURVIVOR_BAD)); status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_DIR)/survivor_proof_bad/run.txt; then \
+survivor_proof_bad: $(SURVIVOR_DESIGN)
+	@$(call survivor_proof_run,$(SURVIVOR_DIR)/survivor_proof_bad,$(SURVIVOR_BAD)); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(SURVIVOR_DIR)/survivor_proof_bad/run.txt; then \
 	    echo "survivor_proof refused bit $(SURVIVOR_BAD), as it must"; \
 	  else \
-	    echo "survivor_proof did not refuse bit $(SURVIVOR_BAD) (exit $$status): $(ECO_DIR)/survivor_proof_bad"; exit 1; \
+	    echo "survivor_proof did not refuse bit $(SURVIVOR_BAD) (exit $$status): $(SURVIVOR_DIR)/survivor_proof_bad"; exit 1; \
 	  fi
 
 # The ECO layout with its new cells marked, whole and around the change.
@@ -781,6 +783,9 @@ $(CMB12_DESIGN): $(CMB12_SOURCE)/inputs.sha256
 
 cmb12_source: $(CMB12_DESIGN)
 
+# The engine count check of the derivative's bench and its bad case.
+include cmb12/bench.mk
+
 cmb12_%: $(CMB12_DESIGN)
 	@$(CMB12_MAKE) $*
 
@@ -797,8 +802,8 @@ OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_
                        check_floorplan_bad handoff_check_bad
 ECO_OWN_CHECKS       = $(OWN_CHECKS) engine_gate survivor_proof $(OWN_BAD_CHECKS) engine_gate_bad \
                        survivor_proof_bad
-CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count $(OWN_BAD_CHECKS) \
-                       sram_report_bad engine_gate_bad bench_count_bad
+CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count survivor_proof \
+                       $(OWN_BAD_CHECKS) sram_report_bad engine_gate_bad bench_count_bad survivor_proof_bad
 
 # The three levels are signed off side by side, each with this many cores
 # for the sign-off command and its own checks. The layouts are built first,
@@ -842,6 +847,14 @@ eco_check_%:
 # under the run that RUN names.
 own12_sram_report:
 	@$(CMB12_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+own12_bench_count own12_bench_count_bad:
+	@$(MAKE) --no-print-directory $(patsubst own12_%,cmb12_%,$@)
+
+# The survivor proof of release 1.1 on the derivative's copy of clips().
+own12_survivor_proof own12_survivor_proof_bad: $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst own12_%,%,$@) SURVIVOR_DIR=$(CMB12_DIR) \
+	  SURVIVOR_DESIGN=$(CMB12_DESIGN) SURVIVOR_SOURCE=$(CMB12_SOURCE)/rtl/cmb_combiner.sv
 
 own12_%:
 	@$(CMB12_MAKE) $*
