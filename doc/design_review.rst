@@ -12,8 +12,9 @@ Maritime-CMB design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and the timing, area and power budgets. A second review of the
-plan added cases C1 to C6, and the change of the divided clocks after the first
-routed pass added D1 to D4. Each finding below gives the failing case, its
+plan added cases C1 to C6, the change of the divided clocks after the first
+routed pass added D1 to D4, and the review of the twelve-channel derivative
+added R13 to R17. Each finding below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 testbench run or layout run that covers it.
 
@@ -149,4 +150,50 @@ E3    medium    The engines' clock gates were described     Section 5.1 gives th
 E4    low       Section 5.1 did not say whether the slot    The slot before the apply, in which the     own check engine_gate
                 of an apply or the slot before it ends a    words are staged, is not quiet.
                 run of quiet slots.
+====  ========  ==========================================  ==========================================  ==============================
+
+5  Review of the twelve-channel derivative
+==========================================
+
+The plan of the twelve-channel derivative, ``maritime_cmb12`` (specification,
+section 14), was reviewed in the same way before its work began. Its findings
+continue the numbering of the first review and are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+R13   high      The derivative was described with the       The derivative keeps the clock gates of     clock report of the
+                divider flops and ungated divided trees of  release 1.0 inside the main tree, with      derivative's routed layout
+                the first routed pass, while only its       their enables forced open in shift mode     (``make cmb12_clock_report``):
+                engine count and top cell name were to      (D1 to D4).                                 divided sinks within 1.9 to
+                change. Their 1.2 ns path puts the divided                                              3.0 ns and within 0.6 ns of
+                sinks at 3.25 ns, past 3.0 ns and 0.65 to                                               the main registers that they
+                0.85 ns behind main registers at 2.4 to                                                 exchange data with
+                2.6 ns.
+R14   high      A code memory holds 32,768 chips. Four      Specification, section 3.3: four codes of   the derivative's code capacity
+                codes of 10,230 chips need 640 words, so    up to 8,192 chips or three of 10,230 fit    run (``+test=code_capacity``):
+                one engine cannot hold four, and the three  in a memory, channels may share one code's  the largest code set allowed,
+                engine memories hold 1,536 of the 1,920     words, and the word address wraps modulo    with a code ending at word
+                words that 12 such channels need. Nothing   512.                                        511, compared with the model
+                stated what the host may load or what a
+                code running past word 511 gives.
+R15   medium    With 16 slots, the tracked satellites'      No change. Tracked-satellite parameters     the derivative's tracked-slot
+                slots 12 to 15 applied in epoch slot c + 2  take effect at the next block start, host   run: new parameters committed
+                would change in epoch slots 14 to 17,       values first (R3). Specification, section   to slots 12 to 15 in an armed
+                never a block start, and regeneration       14, states it for slots 12 to 15.           epoch, the regenerated replica
+                would replay about 1,010 samples with old                                               compared with the tracking
+                values.                                                                                 replica sample by sample
+R16   medium    The bench took the engine count from        Each level's runs give the bench the        bad case
+                status word 1. A derivative built with two  engine count of their build, and the bench  ``cmb12_bench_count_bad``: the
+                engines would report 2 and pass, with       fails when status word 1 reports another.   derivative's bench fails
+                engine 2, code memory 2 and bank words 36   The workload enables channels on all three  against a two-engine build.
+                to 47 untested, and the workload's power    engines.                                    The workload's power figure
+                would leave out engine 2.                                                               includes engine 2.
+R17   medium    The parts of the 4,428 cells that the       Figures corrected. The remaining 500 or so  the derivative's trial
+                third engine added in run 01a summed to     cells lie in the tracking complex and the   synthesis record, cells per
+                3,907 to 3,959 cells. A ceiling of 84,000   other engines, between which synthesis      unit; the sign-off size check
+                cells was twice the 41,863 of run 01a,      moves them. The ceiling is 62,000 cells,
+                although the planned 31,000 cells had been  twice the planned size, as for release
+                estimated for exactly three engines.        1.0. The derivative's trial synthesis
+                                                            replaces the run 01a figures.
 ====  ========  ==========================================  ==========================================  ==============================

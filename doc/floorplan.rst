@@ -293,3 +293,74 @@ and the channels between them and the pin spans of section 3 scale with the
 core. The floorplan check passes every rule on the stitched and on the
 routed layout of run 11, at 52.60% routed utilization, and global routing
 of run 11 ends with no overflow.
+
+8  Twelve-channel derivative
+============================
+
+The derivative ``maritime_cmb12`` (specification, section 14) keeps the
+arrangement of sections 2 to 6 with an eighth memory, engine 2's code
+memory. Its settings are those of the block, with the outline, the memory
+count and ``NORTH_ENGINES`` set in flow/maritime_cmb12.mk. Engine 2's code
+memory stands in the north-east corner, pins facing south, above the
+combiner and the DAC pins and clear of the east pin span. Engine 1's code
+memory stands two halos west of it, so the north edge holds three code
+memories and the ring pins keep the gap between engines 0 and 1. The south
+edge, the parameter banks and the order of the pin spans are unchanged.
+
+The memories of the derivative are placed as given in the table below.
+
+==================================  ======  =========  ======================  =================
+Instance                            Orient  Pins face  Corner (um, die)        Place
+==================================  ======  =========  ======================  =================
+u_track_code/u_code_ram             MX      north      10.08, 11.34            south edge, west
+u_ingest/u_delay_ram0               MX      north      1,239.84, 11.34         south edge
+u_ingest/u_delay_ram1               MX      north      1,965.60, 11.34         south edge, east
+g_engine[0].u_engine/u_code_ram     R0      south      10.08, 1,470.42         north edge, west
+g_engine[1].u_engine/u_code_ram     R0      south      1,042.08, 1,470.42      north edge
+g_engine[2].u_engine/u_code_ram     R0      south      1,866.72, 1,470.42      north-east corner
+u_ring/u_bank0                      MX      north      938.40, 854.28          centre
+u_ring/u_bank1                      R0      south      938.40, 748.44          centre
+==================================  ======  =========  ======================  =================
+
+The pin spans, measured from the memories' places inside their halos as in
+section 3, are given in the table below.
+
+======  ==============================================  ======================  =======
+Edge    Ports                                           Span (um, die)          Layer
+======  ==============================================  ======================  =======
+South   ``clk_main rst_main_n sample_sync test_mode``   814.56 to 1,219.84      Metal2
+        ``scan_en scan_in scan_out``
+North   ``clk_ring rst_ring_n ring_in_* ring_out_*``    814.56 to 1,022.08      Metal2
+West    ``replay_data replay_valid``                    222.68 to 1,450.42      Metal3
+East    ``dac_data dac_valid``                          251.11 to 1,450.42      Metal3
+======  ==============================================  ======================  =======
+
+The outline was sized from a trial placement at 53% and then checked on
+the routed area of the first full pass, as the table below derives. The
+trial placement (run 19) had 1,253,874 um2 of placed cells. The release's
+cells grew by 4.4% from placement to routing (1,136,562 to 1,186,264 um2),
+which gives 1,308,706 um2 routed.
+
+==============================================  ==============
+Item                                            Value
+==============================================  ==============
+Cells, routed estimate from run 19              1,308,706 um2
+Memories, eight                                 1,002,688 um2
+Core area at 53%                                4.361 mm2
+Core at 1.6:1                                   2,641.6 x 1,651.0 um
+Core on the site and row grid                   2,641.44 x 1,651.86 um
+Die (core margins 10.08 um and 11.34 um)        2,661.60 x 1,674.54 um
+Die area                                        4,456,956 um2
+Cells of the first full pass (run 20), routed   1,312,561 um2
+Utilization of run 20 in that core              53.06%
+==============================================  ==============
+
+The first full pass sits at 53.06%, within 0.1 point of 53%, so the outline
+was fixed as sized. A core at exactly 53% would be 2.4 um wider. The die
+area lies inside the limits' goal of 4,328,000 to 4,663,000 um2. The power
+grid is built by the same script, which finds the memories and their
+supply bars by query, and the static drop is fed at the crossings of the
+same assumed chip grid, one VDD and one VSS TopMetal2 stripe in every 180
+um, with the feed points generated from the derivative's routed DEF. The
+floorplan check holds the derivative to the rules of section 6 with engine
+2's memory in the north-east corner.

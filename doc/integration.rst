@@ -403,3 +403,64 @@ The host software must keep to the following rules.
 
 The exact order of host requests against the block's own use of each
 resource is given in the interface specification, section 3.
+
+9  Twelve-channel derivative
+============================
+
+The derivative ``maritime_cmb12`` (release 1.2) is a second flat block, so
+that an 8-channel and a 12-channel combiner can stand on one chip, one for
+each RF band. Its ports, port timing budgets, clocks, resets, test mode,
+SRAM ties, supply pins and host rules are those of sections 2 to 8, and its
+function is release 1.1's with three synthetic engines (specification,
+section 14). ``make cmb12_handoff`` writes its views into
+build/cmb12/finish/, with the file names of section 1 under the top cell
+name ``maritime_cmb12``. Each view has the target of section 1 with the
+prefix ``cmb12_``, and ``make cmb12_handoff_check`` reads its SDC files alone
+as in section 1.
+
+The block's outline and pin spans are given in the table below. The spans
+are measured from the memories' places (floorplan description, section 8).
+
+========================  ==============================================
+Item                      Value
+========================  ==============================================
+die                       2,661.60 x 1,674.54 um (4,456,956 um2)
+core                      2,641.44 x 1,651.86 um, margins 10.08 and 11.34 um
+south pins, Metal2        814.56 to 1,219.84 um: ``clk_main rst_main_n
+                          sample_sync test_mode scan_en scan_in scan_out``
+north pins, Metal2        814.56 to 1,022.08 um: ``clk_ring rst_ring_n
+                          ring_in_* ring_out_*``
+west pins, Metal3         222.68 to 1,450.42 um: ``replay_data
+                          replay_valid``
+east pins, Metal3         251.11 to 1,450.42 um: ``dac_data dac_valid``
+supply pins               VDD and VSS straps on TopMetal1, as in section 7
+========================  ==============================================
+
+The block holds eight SRAMs, the seven of section 6 and engine 2's
+RM_IHPSG13_1P_512x64_c2_bm_bist, whose pins are tied as in section 6. The
+host reaches the engines' code memories as memories 0, 1 and 2 and the
+tracking code memory as memory 8, and status word 1 reports three engines in
+bits 43:40 (interface specification, section 6). Each code memory holds
+32,768 chips, four codes of up to 8,192 chips or three of 10,230
+(specification, section 3.3).
+
+The clock windows of section 2 hold unchanged. The insertion delays of the
+derivative's first full pass (run 20), from the project's clock report
+(runs/reports/cmb12/clock_report.txt), are given in the table below. The
+ten SRAM clock pins are those of the eight memories, two on each delay-line
+memory.
+
+==========================  ========  ==============  ==============
+Sinks                       Count     Slow (ns)       Fast (ns)
+==========================  ========  ==============  ==============
+clk_main registers          13,396    2.30 to 2.49    0.98 to 1.08
+clk_main SRAM clock pins    10        2.08 to 2.34    0.90 to 1.01
+clk_half registers          403       2.62 to 2.64    1.11 to 1.12
+clk_qtr registers           199       2.57 to 2.59    1.14 to 1.16
+clk_ring registers          790       0.94 to 0.96    0.40 to 0.41
+==========================  ========  ==============  ==============
+
+The scan chains of the derivative hold 1,847 to 1,848 flops each, with six
+lockup latches, and the shift mode's ports and timing are those of section
+5. The static drop is fed at the same assumed chip grid as in section 7.1,
+at 315 points on VDD and 315 on VSS of the derivative's wider outline.

@@ -344,3 +344,34 @@ Address  Bits    Field
 The saturated-sample count takes each DAC sample in which I, Q or both were
 limited by the combiner's 12-bit saturation (specification, section 10.1).
 Releases before 1.1 read bits 59:44 as 0.
+
+6  Twelve-channel derivative
+============================
+
+The derivative ``maritime_cmb12`` (release 1.2) has the ports, frames,
+commands, ordering, host registers and status words of sections 1 to 5, with
+three synthetic engines. The values that differ are given in the table
+below.
+
+==================================  ================  ==================
+Item                                Release 1.0, 1.1  Release 1.2
+==================================  ================  ==================
+status word 1 bits 43:40            2                 3
+code memory numbers                 0, 1 and 8        0, 1, 2 and 8
+channel slots (*NCH*)               12, 0 to 11       16, 0 to 15
+synthetic channel slots             0 to 7            0 to 11
+tracked-satellite slots             8 to 11           12 to 15
+bank words used                     0 to 35           0 to 47
+commit copy (``clk_main`` cycles)   50                66
+==================================  ================  ==================
+
+Code memory 2 is the third engine's memory, and the tracking code memory
+stays memory 8. A code command to memories 3 to 7 is answered not ready and
+not executed, as for any number without a memory (section 2). Bank words 48
+to 63 belong to no channel slot. A write to them sets no update flag, and
+the commit does not copy them.
+
+Tracked satellite *s* uses channel slot 12 + *s*, which the copy reads in
+epoch slot 12 + *s*. A flagged tracked-satellite slot takes effect at the next
+block start, where the host values replace the estimator's results, as in
+section 3.2 and the specification, section 6.2.

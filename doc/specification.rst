@@ -278,6 +278,19 @@ Chip *i* is bit ``i mod 64`` of word ``(B + i / 64) mod 512`` (integer
 division). A chip
 bit of 0 is the value +1 and a bit of 1 is -1.
 
+A code starts at bit 0 of its first word and takes *N* / 64 words, rounded
+up. The word address wraps modulo 512, so a code whose base and length run
+past word 511 continues from word 0. For example, a code of 10,230 chips at
+*B* = 400 takes words 400 to 511 and 0 to 47.
+
+A 512 x 64 code memory holds 32,768 chips, in ``maritime_cmb`` and
+``maritime_cmb12`` alike. Four codes of up to 8,192 chips (128 words) fit in
+one memory, but codes of 10,230 chips (160 words) fit only three to a memory.
+A host that needs four such codes on one engine enables fewer channels of
+that engine, or lets channels share one code's words with the same base and
+length and their own phases. The tracking code memory likewise holds distinct
+codes of 10,230 chips for at most three tracked satellites.
+
 A code phase has a chip index *i* (14 bits, 0 to *N* - 1) and a fraction *f*
 (32 bits). A code rate is a 32-bit unsigned number of chips per sample times
 2^32, so every rate is below one chip per sample.
@@ -701,3 +714,42 @@ shift-mode muxes                ``clk_main`` window
 phase 0 only, assertions on
 the divided periods
 ==============================  ===============================  ==================================
+
+14  Twelve-channel derivative
+=============================
+
+Release 1.2 is a second block, ``maritime_cmb12``, so that an 8-channel and a
+12-channel combiner can be placed on one chip, one for each RF band. It is
+the block of release 1.1, the saturated-sample count included, built with
+``SYNTH_ENGINES`` = 3 under its own top cell name. These two are its only
+changes to the sources. Sections 2 to 12 hold for it with *NCH* = 16 and
+*TS* = 12. Its ports, clocks, modes, resets, throughput and latency are those
+of ``maritime_cmb``.
+
+The values that differ are given in the table below.
+
+==================================  ================  ==================
+Item                                Release 1.0, 1.1  Release 1.2
+==================================  ================  ==================
+top cell                            maritime_cmb      maritime_cmb12
+``SYNTH_ENGINES``                   2                 3
+synthetic channels, slots           8, 0 to 7         12, 0 to 11
+tracked-satellite slots             8 to 11           12 to 15
+channel slots *NCH*                 12                16
+parameter bank words used           0 to 35           0 to 47
+SRAMs                               7                 8
+engine code memories                2                 3
+engine count, status word 1         2                 3
+==================================  ================  ==================
+
+The third engine (``g_engine[2].u_engine``) serves channel slots 8 to 11 and has its
+own 512 x 64 code memory, which the host reaches as code memory 2. The
+tracking code memory stays memory 8. Tracked satellite *s* has channel slot
+12 + *s* and bank words 36 + 3 *s* to 38 + 3 *s*. Its committed parameters
+take effect at the next block start and replace the estimator's results
+there, as in sections 6.2 and 9.3. The commit copy reads channel slots 0 to
+15 and ends in phase 1 of epoch slot 16. The interface of the derivative is
+given in the interface specification, section 6.
+
+The cell count, core and die of ``maritime_cmb12`` are derived in the
+floorplan description, section 8.
