@@ -6,7 +6,8 @@
 # Called by the ci target of the Makefile, which sets the variables below.
 #
 #   function group  the sign-off command's lock, design, bench, coverage and
-#                   mutant checks, in the background at CI_JOBS jobs
+#                   mutant checks, in the background at CI_JOBS jobs, and
+#                   the same group of the derivative at CI12_JOBS jobs
 #   start           synthesis to scan stitching, and the ECO's patched copy,
 #                   in turn at CI_THREADS threads
 #   layout lane     routing and hand-off of release 1.0, the release 1.1 ECO
@@ -27,7 +28,8 @@
 
 set -u
 
-for name in MAKE CI_OUT DESIGN_TOP CI_CHECKS CI_JOBS CI_THREADS CI_SIDE_THREADS; do
+for name in MAKE CI_OUT DESIGN_TOP CMB12_TOP CI_CHECKS CI_JOBS CI12_JOBS CI_THREADS CI_SIDE_THREADS \
+            CI12_THREADS; do
   if [[ -z "${!name:-}" ]]; then
     echo "ci_run.sh: $name is not set" >&2
     exit 2
@@ -39,9 +41,11 @@ LAYOUT_STEPS=(eco_finish eco_early_signoff)
 CHECK_STEPS=(check_flow check_flow_bad check_floorplan check_floorplan_bad equiv early_signoff
              eco_synth survivor_proof survivor_proof_bad)
 AFTER_LAYOUT_STEPS=(eco_function)
+CMB12_STEPS=(cmb12_scan_stitch cmb12_check_flow cmb12_check_flow_bad cmb12_check_floorplan
+             cmb12_check_floorplan_bad cmb12_equiv cmb12_early_signoff)
 
 mkdir -p "$CI_OUT"
-rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function_time.txt
+rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
 start=$(date +%s)
 
 # step NAME THREADS: runs one make target, writes NAME.verdict as
@@ -69,16 +73,33 @@ lane() {
   done
 }
 
-( signoff run "signoff/$DESIGN_TOP.toml" --only "$CI_CHECKS" --out "$CI_OUT/function" \
-    -j "$CI_JOBS" > "$CI_OUT/function.txt" 2>&1
-  status=$?
-  echo $(($(date +%s) - start)) > "$CI_OUT/function_time.txt"
-  exit $status ) &
+# function_group NAME CONFIG JOBS: the function group of one level in the
+# background, its log in CI_OUT/NAME.txt and its time in NAME_time.txt.
+function_group() {
+  local name=$1 config=$2 jobs=$3
+  ( signoff run "$config" --only "$CI_CHECKS" --out "$CI_OUT/$name" -j "$jobs" \
+      > "$CI_OUT/$name.txt" 2>&1
+    status=$?
+    echo $(($(date +%s) - start)) > "$CI_OUT/${name}_time.txt"
+    exit $status ) &
+}
+
+function_group function "signoff/$DESIGN_TOP.toml" "$CI_JOBS"
 function_pid=$!
-echo "function group ($CI_CHECKS) in the background, -j $CI_JOBS"
-echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS"
+cmb12_pid=
+if step cmb12_source 1 > /dev/null; then
+  function_group function12 "signoff/$CMB12_TOP.toml" "$CI12_JOBS"
+  cmb12_pid=$!
+fi
+echo "function groups ($CI_CHECKS) in the background, -j $CI_JOBS and -j $CI12_JOBS"
+echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS, derivative at $CI12_THREADS"
 
 flow_status=0
+cmb12_lane_pid=
+if [[ -n $cmb12_pid ]]; then
+  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" &
+  cmb12_lane_pid=$!
+fi
 if lane "$CI_THREADS" "${START_STEPS[@]}"; then
   ( lane "$CI_THREADS" "${LAYOUT_STEPS[0]}"; status=$?
     echo $status > "$CI_OUT/layout.done"
@@ -97,14 +118,23 @@ if lane "$CI_THREADS" "${START_STEPS[@]}"; then
 else
   flow_status=1
 fi
+if [[ -n $cmb12_lane_pid ]]; then
+  wait $cmb12_lane_pid || flow_status=1
+fi
 flow_time=$(($(date +%s) - start))
 
 wait $function_pid
 function_status=$?
+function12_status=1
+if [[ -n $cmb12_pid ]]; then
+  wait $cmb12_pid
+  function12_status=$?
+fi
 
 echo "steps:"
 passed=0 failed=0 missing=0
-for name in "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" "${AFTER_LAYOUT_STEPS[@]}"; do
+for name in cmb12_source "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
+            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
     sed 's/^/  /' "$CI_OUT/$name.verdict"
     if grep -q " pass " "$CI_OUT/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
@@ -114,12 +144,25 @@ for name in "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" "${AFTE
     flow_status=1
   fi
 done
-verdict=pass
-if [[ $function_status -eq 0 ]]; then passed=$((passed + 1)); else verdict=FAIL failed=$((failed + 1)); fi
-printf '%-20s %-4s %5s s  %s\n' "function group" "$verdict" \
-  "$(cat "$CI_OUT/function_time.txt" 2>/dev/null || echo '?')" "$CI_OUT/function.txt"
-grep -E '^(PASS|FAIL|N/A|ERROR) ' "$CI_OUT/function.txt" | sed 's/^/  /'
-tail -n 1 "$CI_OUT/function.txt"
+
+# group_verdict NAME STATUS TITLE: prints the group's verdict, time and
+# check lines, and counts it as one step.
+group_verdict() {
+  local name=$1 status=$2 title=$3 verdict=pass
+  if [[ ! -f "$CI_OUT/$name.txt" ]]; then
+    printf '%-20s %-4s\n' "$title" "not run"
+    missing=$((missing + 1))
+    return
+  fi
+  if [[ $status -eq 0 ]]; then passed=$((passed + 1)); else verdict=FAIL failed=$((failed + 1)); fi
+  printf '%-20s %-4s %5s s  %s\n' "$title" "$verdict" \
+    "$(cat "$CI_OUT/${name}_time.txt" 2>/dev/null || echo '?')" "$CI_OUT/$name.txt"
+  grep -E '^(PASS|FAIL|N/A|ERROR) ' "$CI_OUT/$name.txt" | sed 's/^/  /'
+  tail -n 1 "$CI_OUT/$name.txt"
+}
+
+group_verdict function "$function_status" "function group"
+group_verdict function12 "$function12_status" "derivative function"
 echo "ci: flow $flow_time s, wall $(($(date +%s) - start)) s"
-echo "ci: $passed passed, $failed failed, $missing not run (the function group counted as one step)"
-[[ $flow_status -eq 0 && $function_status -eq 0 ]]
+echo "ci: $passed passed, $failed failed, $missing not run (each function group counted as one step)"
+[[ $flow_status -eq 0 && $function_status -eq 0 && $function12_status -eq 0 ]]
