@@ -170,19 +170,20 @@ R13   high      The derivative was described with the       The derivative keeps
                 sinks at 3.25 ns, past 3.0 ns and 0.65 to                                               the main registers that they
                 0.85 ns behind main registers at 2.4 to                                                 exchange data with
                 2.6 ns.
-R14   high      A code memory holds 32,768 chips. Four      Specification, section 3.3: four codes of   the derivative's code capacity
-                codes of 10,230 chips need 640 words, so    up to 8,192 chips or three of 10,230 fit    run (``+test=code_capacity``):
+R14   high      A code memory holds 32,768 chips. Four      Specification, section 3.3: four codes of   the derivative's code run
+                codes of 10,230 chips need 640 words, so    up to 8,192 chips or three of 10,230 fit    (``+test=code``, seed 6):
                 one engine cannot hold four, and the three  in a memory, channels may share one code's  the largest code set allowed,
                 engine memories hold 1,536 of the 1,920     words, and the word address wraps modulo    with a code ending at word
                 words that 12 such channels need. Nothing   512.                                        511, compared with the model
                 stated what the host may load or what a
                 code running past word 511 gives.
-R15   medium    With 16 slots, the tracked satellites'      No change. Tracked-satellite parameters     the derivative's tracked-slot
-                slots 12 to 15 applied in epoch slot c + 2  take effect at the next block start, host   run: new parameters committed
-                would change in epoch slots 14 to 17,       values first (R3). Specification, section   to slots 12 to 15 in an armed
-                never a block start, and regeneration       14, states it for slots 12 to 15.           epoch, the regenerated replica
-                would replay about 1,010 samples with old                                               compared with the tracking
-                values.                                                                                 replica sample by sample
+R15   medium    With 16 slots, the tracked satellites'      No change. Tracked-satellite parameters     the derivative's tracking run
+                slots 12 to 15 applied in epoch slot c + 2  take effect at the next block start, host   (seed 7): new parameters
+                would change in epoch slots 14 to 17,       values first (R3). Specification, section   committed to slots 12 to 15 in
+                never a block start, and regeneration       14, states it for slots 12 to 15.           an armed epoch, the regenerated
+                would replay about 1,010 samples with old                                               replica compared with the
+                values.                                                                                 tracking replica sample by
+                                                                                                        sample
 R16   medium    The bench took the engine count from        Each level's runs give the bench the        bad case
                 status word 1. A derivative built with two  engine count of their build, and the bench  ``cmb12_bench_count_bad``: the
                 engines would report 2 and pass, with       fails when status word 1 reports another.   derivative's bench fails

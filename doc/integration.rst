@@ -19,8 +19,12 @@ specification.
 1  Hand-off views
 =================
 
-Release 1.1 is the current hand-off. It is the release 1.0 layout with the
-saturated-sample count added by an ECO (run record "Runs 15 to 17"), so
+Release 1.1 is the current hand-off of ``maritime_cmb``. It is released
+with one listed miss of the sign-off, the mutant check, and is not signed
+off. Release 1.0 is the last signed-off release of the block. The
+twelve-channel block ``maritime_cmb12`` is handed off as release 1.2, with
+the same listed miss (section 9). Release 1.1 is the release 1.0 layout with
+the saturated-sample count added by an ECO (run record "Runs 15 to 17"), so
 its outline, pins, abstract and port timing budgets are those of release
 1.0, and every released cell keeps its place. ``make eco_handoff`` writes
 the views of release 1.1 into build/eco/finish/, with the same file names
