@@ -706,9 +706,11 @@ survivor_proof_run = rm -rf $(1) && mkdir -p $(1)/in && \
 
 survivor_proof: $(SURVIVOR_DESIGN)
 	@$(call survivor_proof_run,$(SURVIVOR_DIR)/survivor_proof,$(SURVIVOR_BIT)); status=$$?; \
-	  grep -h 'Verdict' $(SURVIVOR_DIR)/survivor_proof/run.txt 2>/dev/null | tail -1 | sed 's/^.*Verdict/Verdict/'; \
-	  test $$status -eq 0 || echo "survivor_proof: bit $(SURVIVOR_BIT) not proved (exit $$status): $(SURVIVOR_DIR)/survivor_proof"; \
-	  exit $$status
+	  if [ $$status -eq 0 ] && grep -q 'Verdict: EQUIVALENT' $(SURVIVOR_DIR)/survivor_proof/run.txt; then \
+	    echo "survivor_proof: clips() with bit $(SURVIVOR_BIT) inverted proved equal to clips()"; \
+	  else \
+	    echo "survivor_proof: bit $(SURVIVOR_BIT) not proved (exit $$status): $(SURVIVOR_DIR)/survivor_proof"; exit 1; \
+	  fi
 
 survivor_proof_bad: $(SURVIVOR_DESIGN)
 	@$(call survivor_proof_run,$(SURVIVOR_DIR)/survivor_proof_bad,$(SURVIVOR_BAD)); status=$$?; \
