@@ -372,6 +372,7 @@ Run         Power         Worst drop   Limit
 13          68.3 mW       0.13%        2.5%
 14          68.3 mW       0.13%        2.5%
 16, 1.1     68.3 mW       0.13%        2.5%
+22, 1.2     78.9 mW       0.10%        2.5%
 ==========  ============  ===========  ==========
 
 8  Host software rules
@@ -468,3 +469,4 @@ The scan chains of the derivative hold 1,847 to 1,848 flops each, with six
 lockup latches, and the shift mode's ports and timing are those of section
 5. The static drop is fed at the same assumed chip grid as in section 7.1,
 at 315 points on VDD and 315 on VSS of the derivative's wider outline.
+In run 22 its static drop was 0.10% at the workload's 78.9 mW (section 7.1).

@@ -18,3 +18,10 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 16,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
 17,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
 17,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
+18,cmb12,-,synth,-,-,-,-,-,40734,974058,-,-
+19,cmb12,2640x1648.1,place,0.880,0.000,-0.173,-,-,49330,1253874,51.86,-
+20,cmb12,2641.4x1651.9,route,1.102,0.000,0.065,0,0,53153,1312561,53.06,-
+21,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
+22,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+22,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
+22,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10

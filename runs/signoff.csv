@@ -35,3 +35,21 @@ maritime_cmb-eco,setup_slack_ns,0.989722
 maritime_cmb-eco,synth_cells,37140
 maritime_cmb-eco,timed_endpoints,80491
 maritime_cmb-eco,wire_length_um,3.18819e+06
+maritime_cmb12,bench_cycles_per_sample,4
+maritime_cmb12,bench_latency_samples,2052
+maritime_cmb12,bench_latency_spread_samples,0
+maritime_cmb12,cell_area_um2,1.31256e+06
+maritime_cmb12,core_area_um2,4.36329e+06
+maritime_cmb12,die_area_um2,4.45696e+06
+maritime_cmb12,excepted_endpoints,1714
+maritime_cmb12,exceptions,18
+maritime_cmb12,hold_slack_ns,0.059089
+maritime_cmb12,latency_change_between_runs,0
+maritime_cmb12,max_delays_ns,8.51
+maritime_cmb12,multicycles,3
+maritime_cmb12,period_ns,8.51
+maritime_cmb12,power_mw,78.9489
+maritime_cmb12,setup_slack_ns,1.07411
+maritime_cmb12,synth_cells,40734
+maritime_cmb12,timed_endpoints,88961
+maritime_cmb12,wire_length_um,3.64779e+06

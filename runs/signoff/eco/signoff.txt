@@ -1,4 +1,4 @@
-SIGNOFF OPEN maritime_cmb-eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN maritime_cmb-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
 
 check          status   items that did not pass
 antenna        pass     
@@ -28,7 +28,7 @@ parasitics     pass
 placement      pass     
 power          pass     
 rebuilt        n/a      
-record         n/a      
+record         pass     
 routing        pass     
 rtl            pass     
 sdc            pass     
