@@ -2,8 +2,13 @@
 # clocks_func.tcl : functional-mode clocks and uncertainty
 # ============================================================================
 
-set main_period 8.510
-set ring_period 50.0
+# The level's periods and uncertainty: periods.tcl, or the file that the
+# level's own constraints name in clock_periods before they read these.
+if {![info exists clock_periods]} {
+    set clock_periods [file join [file dirname [info script]] periods.tcl]
+}
+source $clock_periods
+unset clock_periods
 
 # ----------------------------------------------------------------------------
 # Main clock and divided clocks
@@ -30,10 +35,10 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 # Uncertainty
 # ----------------------------------------------------------------------------
 
-set_clock_uncertainty -setup 0.256 [get_clocks clk_main]
-set_clock_uncertainty -setup 0.511 [get_clocks clk_half]
-set_clock_uncertainty -setup 1.022 [get_clocks clk_qtr]
-set_clock_uncertainty -setup 1.500 [get_clocks clk_ring]
+set_clock_uncertainty -setup $main_setup_uncertainty [get_clocks clk_main]
+set_clock_uncertainty -setup $half_setup_uncertainty [get_clocks clk_half]
+set_clock_uncertainty -setup $qtr_setup_uncertainty  [get_clocks clk_qtr]
+set_clock_uncertainty -setup $ring_setup_uncertainty [get_clocks clk_ring]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # ----------------------------------------------------------------------------
