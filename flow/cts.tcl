@@ -231,11 +231,11 @@ set hung_at    {}
 # a near tap, or behind one to three buffers of its own. The first buffer
 # stands beside the tap, so that the tree above carries one input pin and
 # no long wire; the others stand beside the pin.
-proc choices {iterm wanted} {
+proc choices {iterm wanted {allowed {}}} {
   lassign [[$iterm getInst] getLocation] x y
   set ranked {}
   dict for {name tap} $::taps {
-    if {[dict get $tap loads] >= $::max_fanout} {
+    if {[dict get $tap loads] >= $::max_fanout || ([llength $allowed] && $name ni $allowed)} {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs([dict get $tap x] - $x) + abs([dict get $tap y] - $y)}]]
@@ -294,12 +294,12 @@ proc unhang {iterm} {
 # an error in ns. A first place at a guessed latency tells the latency that
 # the pin wants. The best few taps for that are then tried in turn, each
 # with every size of its own buffer, which sets the last tens of picoseconds.
-proc settle {iterm guess error_script} {
-  hang $iterm [lindex [choices $iterm $guess] 0]
+proc settle {iterm guess error_script {allowed {}}} {
+  hang $iterm [lindex [choices $iterm $guess $allowed] 0]
   set wanted [expr {[clock_arrival [sta_pin $iterm] $::main_clock slow] - [uplevel #0 $error_script]}]
   unhang $iterm
   set best ""
-  foreach choice [choices $iterm $wanted] {
+  foreach choice [choices $iterm $wanted $allowed] {
     hang $iterm $choice
     set buffer [lindex [dict get $::hung_at $iterm] 1 end]
     set cells [expr {$buffer eq "" ? {""} : $::tune_cells}]
@@ -329,10 +329,12 @@ proc settle {iterm guess error_script} {
 # ----------------------------------------------------------------------------
 
 # The tree clocks the memories early by their own insertion delay. Those
-# that lead the registers by more than allowed get buffers in front.
+# that lead the registers by more than allowed get buffers in front. A level
+# that sets MEMORY_AIMS aims each memory clock pin at its own window instead.
 set memory_buffers 0
+set memory_aims [expr {[info exists ::env(MEMORY_AIMS)] ? $::env(MEMORY_AIMS) : ""}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || $memory_aims ne ""} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -352,6 +354,174 @@ foreach inst [$block getInsts] {
       estimate_parasitics -placement
     }
   }
+}
+
+# Memory aims
+# Each MEMORY_AIMS triple is a master/pin pattern, first match taken, with
+# the least and greatest lead in ns against the earliest register that the
+# pin's port reads into. Such a pin is hung anew on a tap of its capture
+# registers' own clock path, so that the read shares the most tree with its
+# capture and loses the least to OCV. A write port's pin keeps its place and
+# gets buffers in front until it leads the main registers' mean by no more
+# than its window.
+proc capture_clocks {inst port} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match "${port}_DOUT*" $name]} {
+      lappend outputs [sta_pin $iterm]
+    }
+  }
+  set found {}
+  if {![llength $outputs]} {
+    return $found
+  }
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] in $::macros} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+      if {[clock_arrival $clock_pin $::main_clock slow] ne ""} {
+        lappend found $clock_pin
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+proc odb_iterm {pin} {
+  set name [get_full_name $pin]
+  set cut [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$cut - 1}]]]
+  $inst findITerm [string range $name [expr {$cut + 1}] end]
+}
+
+# The taps on the way from a register's clock pin up to the root, through
+# buffers and clock gates.
+proc clock_ancestors {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && ![$net getBTermCount]} {incr depth} {
+    if {[dict exists $::taps [$net getName]]} {
+      lappend found [$net getName]
+    }
+    set inst [[driver_of $net] getInst]
+    set input [single_input $inst]
+    if {$input eq ""} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || $input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# Clock buffers left without a load are taken out, up the tree.
+proc prune {net} {
+  while {[llength [$net getITerms]] == 1 && ![$net getBTermCount]} {
+    set inst [[driver_of $net] getInst]
+    set input [single_input $inst]
+    if {$input eq "" || ![is_buffer $inst]} {
+      return
+    }
+    set above [$input getNet]
+    dict unset ::taps [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {[dict exists $::taps [$above getName]]} {
+      dict set ::taps [$above getName] loads [expr {[dict get $::taps [$above getName] loads] - 1}]
+    }
+    set net $above
+  }
+}
+
+proc lead_of {iterm reference} {
+  expr {$reference - [clock_arrival [sta_pin $iterm] $::main_clock slow]}
+}
+
+set aim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set memories {}
+if {$memory_aims ne ""} {
+  set aims_file [open $out/memory_aims.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend memories $inst
+    }
+  }
+}
+foreach inst $memories {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        ![get_property [sta_pin $iterm] is_register_clock]} {
+      continue
+    }
+    set pin_name "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+    set window ""
+    foreach {pattern least greatest} $memory_aims {
+      if {[string match $pattern $pin_name]} {
+        set window [list $least $greatest]
+        break
+      }
+    }
+    if {$window eq ""} {
+      error "cts: MEMORY_AIMS has no window for $pin_name"
+    }
+    lassign $window least greatest
+    set middle [expr {($least + $greatest) / 2.0}]
+    set port [lindex [split [[$iterm getMTerm] getName] _] 0]
+    set captures [capture_clocks $inst $port]
+    set count 0
+    if {[llength $captures]} {
+      set reference [tcl::mathfunc::min {*}[lmap pin $captures {clock_arrival $pin $main_clock slow}]]
+      set against "earliest of [llength $captures] capture registers"
+      set start [lead_of $iterm $reference]
+      set allowed {}
+      foreach pin $captures {
+        lappend allowed {*}[clock_ancestors [odb_iterm $pin]]
+      }
+      set allowed [lsort -unique $allowed]
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      prune $old_net
+      set wanted [expr {$reference - $middle}]
+      settle $iterm $wanted "expr {\[clock_arrival \[sta_pin $iterm\] $main_clock slow\] - $wanted}" $allowed
+      set count [llength [lindex [dict get $hung_at $iterm] 1]]
+    } else {
+      set reference $main_mean
+      set against "main registers"
+      set start [lead_of $iterm $reference]
+      while {$count < 6 && [lead_of $iterm $reference] > $greatest} {
+        set name clock_delay_$memory_buffers
+        set created [insert_buffer -buffer_cell $tap_buffer -load_pins [sta_pin $iterm] \
+          -buffer_name $name -net_name ${name}_out]
+        incr memory_buffers
+        incr count
+        set buffer [$block findInst [get_full_name $created]]
+        set best ""
+        foreach cell $aim_cells {
+          $buffer swapMaster [$db findMaster $cell]
+          estimate_parasitics -placement
+          set error [expr {abs([lead_of $iterm $reference] - $middle)}]
+          if {$best eq "" || $error < $best_error} {
+            lassign [list $cell $error] best best_error
+          }
+        }
+        $buffer swapMaster [$db findMaster $best]
+        estimate_parasitics -placement
+      }
+    }
+    set lead [lead_of $iterm $reference]
+    set state [expr {$lead < $least ? "lags its window" : ($lead > $greatest ? "leads too far" : "inside")}]
+    puts $aims_file [format "%-55s lead %6.3f ns from %6.3f, window %.2f to %.2f, %s, %d buffers, %s" \
+      "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $lead $start $least $greatest $against \
+      $count $state]
+  }
+}
+if {$memory_aims ne ""} {
+  close $aims_file
 }
 
 # Each gate is hung where its registers come a little after the main ones.

@@ -43,10 +43,14 @@ set figures [write_slack_report $out/slack_groute.txt]
 # Slew and load limits are repaired on the routes' own wires, with a tenth
 # of each limit in hand for the extraction at sign-off. Timing is repaired
 # only at ends that fail, since each repair reroutes the nets that it
-# touches.
+# touches, or below ROUTE_SETUP_MARGIN where a level sets one.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-if {[dict get $figures setup]} {
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ?
+                        $::env(ROUTE_SETUP_MARGIN) : 0}]
+if {$setup_margin > 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+} elseif {[dict get $figures setup]} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning
 }
 if {[dict get $figures hold]} {
