@@ -124,9 +124,9 @@ set report [open $out w]
 set passed 0
 set failed 0
 
-proc item {name ok detail} {
+proc item {name ok detail {width 36}} {
   set verdict [expr {$ok ? "PASS" : "FAIL"}]
-  puts $::report [format "%-4s  %-36s %s" $verdict $name $detail]
+  puts $::report [format "%-4s  %-*s %s" $verdict $width $name $detail]
   incr ::[expr {$ok ? "passed" : "failed"}]
 }
 
@@ -263,6 +263,179 @@ foreach launch_clock $related_clocks {
       [format "%.3f ns over %d register pairs, limit %.1f, %s %.3f to %s %.3f" $worst $count \
         $pair_limit [lindex $launch_pin 0] [lindex $launch_pin 1] \
         [lindex $capture_pin 0] [lindex $capture_pin 1]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# A read port's clock pin is to lead its capture registers, those that the
+# port's DOUT pins reach, by a window of MEMORY_LEADS: triples of master/pin
+# pattern, least and greatest lead in ns, first match taken. A write port
+# reaches no register, so it is measured against the mean of its clock's
+# registers and only listed. The windows bind where the insertion windows do.
+set memory_leads [expr {[info exists ::env(MEMORY_LEADS)] ? $::env(MEMORY_LEADS) : ""}]
+set memory_aims  [expr {[info exists ::env(MEMORY_AIMS)] ? $::env(MEMORY_AIMS) : ""}]
+if {$memory_aims ne "" && $memory_leads eq ""} {
+  error "clock_report: the tree aims at MEMORY_AIMS, but MEMORY_LEADS gives no window to judge"
+}
+set judge_leads [expr {$memory_leads ne "" && $corner in $window_corners}]
+
+proc lead_window {key} {
+  foreach {pattern least greatest} $::memory_leads {
+    if {[string match $pattern $key]} {
+      return [list $least $greatest]
+    }
+  }
+  return ""
+}
+
+proc registers_mean {clock} {
+  set values {}
+  foreach {kind entry} [dict get $::sinks $clock] {
+    if {$kind eq "registers"} {
+      lappend values [lindex $entry 0]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Three decimals in ns, without a negative zero, or a dash for no value.
+proc ns {value} {
+  if {$value eq ""} {
+    return -
+  }
+  format %.3f [expr {round($value * 1000) / 1000.0}]
+}
+
+set memory_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name [get_cells -of_objects $pin]] in $memories} {
+    lappend memory_pins [list [get_full_name $pin] $pin]
+  }
+}
+if {![llength $memory_pins] && $memory_leads ne ""} {
+  error "clock_report: MEMORY_LEADS is set, but no memory has a clock pin"
+}
+
+# Each row: pin, window, arrival, captures by arrival, lead, lead over the
+# latest capture, and the skew, slack and endpoint of the worst read path.
+set memory_rows {}
+foreach entry [lsort -index 0 $memory_pins] {
+  lassign $entry name pin
+  set cell [get_cells -of_objects $pin]
+  lassign [dict get $latency $name] clock time
+  set port [lindex [split [get_name $pin] _] 0]
+  set window [lead_window "[get_property $cell ref_name]/[get_name $pin]"]
+
+  set outputs {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[string match ${port}_DOUT* [get_name $output]]} {
+      lappend outputs $output
+    }
+  }
+  set captures {}
+  if {[llength $outputs]} {
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set end_cell [get_full_name [get_cells -of_objects $end]]
+      if {$end_cell in $memories || ![dict exists $clock_pins $end_cell]} {
+        continue
+      }
+      foreach capture [dict get $clock_pins $end_cell] {
+        lassign [dict get $latency $capture] capture_clock capture_time
+        if {$capture_clock eq $clock} {
+          lappend captures [list $capture_time $capture]
+        }
+      }
+    }
+  }
+  set captures [lsort -real -index 0 [lsort -unique $captures]]
+
+  if {[llength $captures]} {
+    set lead [expr {[lindex $captures 0 0] - $time}]
+    set lead_latest [expr {[lindex $captures end 0] - $time}]
+  } else {
+    set lead [expr {[registers_mean $clock] - $time}]
+    set lead_latest ""
+  }
+
+  set worst ""
+  foreach path [find_timing_paths -from $pin -path_delay max -corner $corner -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+
+  # The skew is taken from the timed path as the pin's late arrival less the
+  # capture's early one and the reconvergence credit. The path's own clk_skew
+  # also holds the clock uncertainty, so it is not used.
+  set skew ""
+  set slack ""
+  set endpoint ""
+  if {$worst ne ""} {
+    set skew [expr {[get_property $pin arrival_max_rise] - [sta::time_sta_ui [$worst target_clk_delay]] \
+      - [sta::time_sta_ui [$worst check_crpr]]}]
+    set slack [get_property $worst slack]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+  }
+  lappend memory_rows [list $name $window $time $captures $lead $lead_latest $skew $slack $endpoint]
+}
+
+if {[llength $memory_rows]} {
+  set width [tcl::mathfunc::max 3 {*}[lmap row $memory_rows {string length [lindex $row 0]}]]
+  puts $report ""
+  puts $report "Memory clock pins in ns: the lead of each read clock over the earliest and the latest"
+  puts $report "of its capture registers, and the clock skew and slack of its worst read path. The"
+  puts $report "skew is the launch's late arrival less the capture's early one and the reconvergence"
+  puts $report "credit. A write port leads the mean of its clock's registers."
+  puts $report ""
+  puts $report [format "%-*s %8s %9s %8s %8s %7s %9s %7s %7s  %s" $width pin arrival captures \
+    earliest latest lead "to latest" skew slack window]
+  foreach row $memory_rows {
+    lassign $row name window time captures lead lead_latest skew slack
+    puts $report [format "%-*s %8s %9d %8s %8s %7s %9s %7s %7s  %s" $width $name [ns $time] \
+      [llength $captures] [ns [lindex $captures 0 0]] [ns [lindex $captures end 0]] [ns $lead] \
+      [ns $lead_latest] [ns $skew] [ns $slack] \
+      [expr {$window eq "" ? "-" : [format "%.2f to %.2f" {*}$window]}]]
+  }
+  puts $report ""
+
+  set item_width [expr {$width + 5}]
+  foreach row $memory_rows {
+    lassign $row name window time captures lead lead_latest skew slack endpoint
+    set item_name "lead $name"
+    if {[llength $captures]} {
+      set detail "[ns $lead] ns over the earliest and [ns $lead_latest] over the latest of\
+        [llength $captures] capture registers"
+    } else {
+      set detail "write port, [ns $lead] ns against the mean of the [lindex [dict get $latency $name] 0]\
+        registers"
+    }
+    if {$window ne ""} {
+      append detail [format ", window %.2f to %.2f" {*}$window]
+    }
+    if {$judge_leads && [llength $captures]} {
+      if {$window eq ""} {
+        item $item_name 0 "$detail, no window in MEMORY_LEADS" $item_width
+      } elseif {$slack eq ""} {
+        item $item_name 0 "$detail, no timed read path" $item_width
+      } else {
+        lassign $window least greatest
+        item $item_name [expr {$lead >= $least && $lead <= $greatest}] \
+          "$detail, worst read path [ns $slack] ns to $endpoint" $item_width
+      }
+      continue
+    }
+    if {[llength $captures] && $memory_leads eq ""} {
+      append detail ", no window set"
+    } elseif {[llength $captures]} {
+      append detail ", judged at the [join $window_corners {, }] corner"
+    }
+    puts $report [format "%-4s  %-*s %s" note $item_width $item_name $detail]
   }
 }
 

@@ -5,10 +5,12 @@
 """Join the results that scripts/crossing_report.tcl writes for each corner
 into one crossing report, and judge it.
 
-    crossing_join.py --out REPORT CORNER.json..
+    crossing_join.py --out REPORT [--beside OTHER_REPORT] CORNER.json..
 
-Exits 1 if an item fails, and 2 if a corner's results are missing, cannot be
-read or disagree with the others.
+With --beside, the slacks of a committed crossing report of another release
+are listed beside this one's. Exits 1 if an item fails, and 2 if a corner's
+results are missing, cannot be read or disagree with the others, or if the
+other report lacks a pair or a corner.
 """
 
 import argparse
@@ -50,7 +52,60 @@ def slack_text(slack):
     return "-" if slack is None else f"{slack:.3f}"
 
 
-def report(corners):
+def read_beside(path):
+    """The slack table of a crossing report: (launch, capture, check, corner) to slack."""
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"no crossing report in {path}: {error}")
+    heads = [index for index, line in enumerate(lines) if line.split()[:3] == ["launch", "capture", "ends"]]
+    if not heads:
+        raise Unreadable(f"{path} has no slack table")
+    words = lines[heads[0]].split()
+    if "exceptions" not in words:
+        raise Unreadable(f"{path}: cannot read the table head '{lines[heads[0]]}'")
+    titles = words[3:words.index("exceptions")]
+    if len(titles) % 2:
+        raise Unreadable(f"{path}: cannot read the table head '{lines[heads[0]]}'")
+    columns = list(zip(titles[0::2], titles[1::2]))
+    slacks = {}
+    for line in lines[heads[0] + 1:]:
+        if not line.strip():
+            break
+        fields = line.split()
+        if len(fields) < 3 + len(columns):
+            raise Unreadable(f"{path}: cannot read the table line '{line}'")
+        launch, capture = fields[:2]
+        for (check, corner), text in zip(columns, fields[3:3 + len(columns)]):
+            try:
+                slacks[launch, capture, check, corner] = None if text == "-" else float(text)
+            except ValueError:
+                raise Unreadable(f"{path}: cannot read the slack '{text}' in '{line}'")
+    return slacks
+
+
+def beside_lines(corners, path, other):
+    lines = ["", f"Worst slack in ns beside that of {path},",
+             "each pair of clocks at each corner:", "",
+             f"{'launch':<9} {'capture':<9} {'corner':<6} "
+             + " ".join(f"{title:>10}" for title in ("setup", "beside", "hold", "beside"))]
+    for index, pair in enumerate(corners[0]["pairs"]):
+        launch, capture = pair["launch"], pair["capture"]
+        for results in corners:
+            corner = results["corner"]
+            values = []
+            for check in ("setup", "hold"):
+                key = (launch, capture, check, corner)
+                if key not in other:
+                    raise Unreadable(f"{path} has no {check} slack of {launch} to {capture} at the {corner} corner")
+                values += [results["pairs"][index][check], other[key]]
+            lines.append(f"{launch:<9} {capture:<9} {corner:<6} "
+                         + " ".join(f"{slack_text(value):>10}" for value in values))
+    return lines
+
+
+def report(corners, beside=None):
     names = [results["corner"] for results in corners]
     first = corners[0]
     lines = [f"Crossing report, corners {' and '.join(names)}",
@@ -85,6 +140,8 @@ def report(corners):
         lines.append(f"{launch:<9} {capture:<9} {pair['ends']:>6d} "
                      + " ".join(f"{slack:>10}" for slack in slacks) + f"  {applying}")
 
+    if beside:
+        lines += beside_lines(corners, *beside)
     lines += ["", "A dash marks a pair of clocks without a path between them.", ""]
 
     if numbers:
@@ -113,17 +170,19 @@ def report(corners):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--beside", metavar="REPORT", help="crossing report of another release")
     parser.add_argument("corners", nargs="+")
     args = parser.parse_args()
 
     try:
         corners = [read_corner(path) for path in args.corners]
         agree(corners)
+        beside = (args.beside, read_beside(args.beside)) if args.beside else None
+        lines, failed = report(corners, beside)
     except Unreadable as error:
         print(f"crossing_join: {error}", file=sys.stderr)
         return 2
 
-    lines, failed = report(corners)
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(lines[-1])
