@@ -15,7 +15,12 @@ include tools/sim.mk
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILE  ?= constraints/func.sdc
 SDC_HELPER = /opt/signoff/sdc.tcl
-SDC_FILES  = $(SDC_FILE) $(sort $(wildcard $(dir $(SDC_FILE))*.tcl)) $(SDC_HELPER)
+SDC_FILES  = $(SDC_FILE) $(sort $(wildcard $(dir $(SDC_FILE))*.sdc $(dir $(SDC_FILE))*.tcl)) $(SDC_HELPER)
+# The level's sign-off configuration and the functional periods that its
+# constraints read.
+LEVEL        ?= $(DESIGN_TOP)
+PERIODS_FILE ?= constraints/periods.tcl
+MAIN_PERIOD  := $(shell sed -n 's/^set main_period  *\([0-9.]*\) *$$/\1/p' $(PERIODS_FILE))
 
 HASH = python3 scripts/content_hash.py
 
@@ -41,7 +46,7 @@ export IO_PLACER_H IO_PLACER_V WEST_PINS EAST_PINS SOUTH_PINS NORTH_PINS
 export SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT SCAN_OUT_PORT
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
-export PLACE_DENSITY PLACE_SEED NORTH_ENGINES
+export PLACE_DENSITY PLACE_SEED NORTH_ENGINES MEMORY_AIMS MEMORY_LEADS ROUTE_SETUP_MARGIN
 
 SYNTH_SETTINGS     = DESIGN_TOP SYNTH_DONT_USE RESET_PORTS
 FLOORPLAN_SETTINGS = DESIGN_TOP SITE DONT_USE_CELLS CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
@@ -52,6 +57,8 @@ PDN_SETTINGS       = RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH COR
                      MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
 PLACE_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      PLACE_DENSITY PLACE_SEED
+TREE_SETTINGS      = $(PLACE_SETTINGS) MEMORY_AIMS ROUTE_SETUP_MARGIN
+ECO_STAGE_SETTINGS = $(TREE_SETTINGS) MEMORY_LEADS
 
 settings_of = $(foreach name,$(1),'$(name)=$($(name))')
 
@@ -113,6 +120,9 @@ $(BUILD)/pdn/$(DESIGN_TOP).odb: $(BUILD)/pdn/$(DESIGN_TOP).def
 # ----------------------------------------------------------------------------
 
 SHIFT_SDC_FILE  = constraints/shift.sdc
+# The stage that the finish takes: the routed layout, or a level's closure
+# ECO on it.
+FINISH_FROM    ?= route
 RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MACRO_GDS       = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
@@ -123,14 +133,16 @@ export SHIFT_SDC_FILE RCX_RULES
 MODE_SCRIPTS = flow/modes.tcl flow/layout_report.tcl $(SHIFT_SDC_FILE)
 
 $(eval $(call stage_rule,scan_stitch,$(BUILD)/place/$(DESIGN_TOP).odb,flow/report.tcl,PLACE_SETTINGS))
-$(eval $(call stage_rule,cts,$(BUILD)/scan_stitch/$(DESIGN_TOP).odb,flow/report.tcl $(MODE_SCRIPTS),PLACE_SETTINGS))
-$(eval $(call stage_rule,route,$(BUILD)/cts/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),PLACE_SETTINGS))
-$(eval $(call stage_rule,finish,$(BUILD)/route/$(DESIGN_TOP).odb,$(RCX_RULES),PLACE_SETTINGS))
+$(eval $(call stage_rule,cts,$(BUILD)/scan_stitch/$(DESIGN_TOP).odb,flow/report.tcl $(MODE_SCRIPTS),TREE_SETTINGS))
+$(eval $(call stage_rule,route,$(BUILD)/cts/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),TREE_SETTINGS))
+$(eval $(call stage_rule,route_eco,$(BUILD)/route/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),ECO_STAGE_SETTINGS))
+$(eval $(call stage_rule,finish,$(BUILD)/$(FINISH_FROM)/$(DESIGN_TOP).odb,$(RCX_RULES),TREE_SETTINGS))
 
 $(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/place/$(DESIGN_TOP).def
 $(BUILD)/scan_stitch/$(DESIGN_TOP).odb: $(BUILD)/scan_stitch/$(DESIGN_TOP).def
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).def
 $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).def
+$(BUILD)/route_eco/$(DESIGN_TOP).odb: $(BUILD)/route_eco/$(DESIGN_TOP).def
 
 # Hand-off constraints, one session for each mode. The func session also
 # writes the constraints of the timing views.
@@ -144,7 +156,7 @@ define handoff_sdc_rule
 $(BUILD)/finish/$(DESIGN_TOP)_$(1).sdc $(2) &: $(BUILD)/finish/$(DESIGN_TOP).def flow/handoff_sdc.tcl \
     $(SDC_FILES) $(SHIFT_SDC_FILE) $(wildcard $(dir $(SHIFT_SDC_FILE))*.tcl)
 	@HANDOFF_MODE=$(1) MODE_SDC=$(MODE_SDC_$(1)) FINISH_DIR=$(BUILD)/finish \
-	  STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb $$(PNR_RUN) flow/handoff_sdc.tcl \
+	  STAGE_IN_DB=$(BUILD)/$(FINISH_FROM)/$(DESIGN_TOP).odb $$(PNR_RUN) flow/handoff_sdc.tcl \
 	  > $(BUILD)/finish/sdc_$(1)_log.txt 2>&1 || (tail -30 $(BUILD)/finish/sdc_$(1)_log.txt; exit 1)
 endef
 $(eval $(call handoff_sdc_rule,func,$(BUILD)/finish/$(DESIGN_TOP)_views.sdc))
@@ -152,7 +164,7 @@ $(eval $(call handoff_sdc_rule,shift,))
 
 define view_rule
 $(BUILD)/finish/$(DESIGN_TOP)_$(1).lib: $(BUILD)/finish/$(DESIGN_TOP)_views.sdc flow/views.tcl
-	@VIEW_CORNER=$(1) FINISH_DIR=$(BUILD)/finish STAGE_IN_DB=$(BUILD)/route/$(DESIGN_TOP).odb \
+	@VIEW_CORNER=$(1) FINISH_DIR=$(BUILD)/finish STAGE_IN_DB=$(BUILD)/$(FINISH_FROM)/$(DESIGN_TOP).odb \
 	  STAGE_OUT=$(BUILD)/finish $$(PNR_RUN) flow/views.tcl > $(BUILD)/finish/views_$(1)_log.txt 2>&1 || \
 	  (tail -30 $(BUILD)/finish/views_$(1)_log.txt; exit 1)
 endef
@@ -303,8 +315,12 @@ TB_DIR         ?= tb
 
 SCAN_BAD_CASE  ?= tests/cases/scan_shift_bad.v
 RESET_BAD_CASE ?= tests/cases/reset_state_bad.v
-CLOCK_BAD_CASE  = tests/cases/clock_late_leaf.tcl
-CROSS_BAD_CASE  = tests/cases/crossing_unexplained.sdc
+CLOCK_BAD_CASE ?= tests/cases/clock_late_leaf.tcl
+CROSS_BAD_CASE ?= tests/cases/crossing_unexplained.sdc
+
+# A committed crossing report of another release, whose slacks the crossing
+# report then lists beside its own.
+CROSSING_BESIDE ?=
 
 # The insertion window binds at the slow corner, where the neighbouring
 # blocks' port registers are matched. The fast corner's figures are listed.
@@ -340,7 +356,7 @@ clock_report_run = CLOCK_CORNER=$(1) CLOCK_OUT=$(2)/$(1).txt CLOCK_DEF=$(ROUTED_
 # writes the one report and judges it.
 CROSSING_CORNERS = slow fast
 
-# crossing_report_run constraints, folder
+# crossing_report_run constraints, folder, options of the join
 crossing_report_run = ( status=0; \
   for corner in $(CROSSING_CORNERS); do \
     rm -f $(2)/$$corner.json; \
@@ -348,7 +364,7 @@ crossing_report_run = ( status=0; \
       CROSSING_SPEF=$(ROUTED_SPEF) CROSSING_SDC=$(1) \
       $(PNR_RUN) scripts/crossing_report.tcl > $(2)/$${corner}_log.txt 2>&1 || status=1; \
   done; \
-  python3 scripts/crossing_join.py --out $(2)/crossing_report.txt \
+  python3 scripts/crossing_join.py --out $(2)/crossing_report.txt $(3) \
     $(foreach corner,$(CROSSING_CORNERS),$(2)/$(corner).json) > $(2)/join_log.txt 2>&1 || status=1; \
   exit $$status )
 
@@ -410,7 +426,8 @@ clock_report: $(ROUTED_DEF)
 	test $$status -eq 0 || verdict=FAIL; \
 	echo "clock_report: $$verdict ($$summary)"; test $$verdict = PASS
 
-# The bad case slows one leaf of clk_half; the item that it names must fail.
+# The bad case, by default one clk_half leaf slowed, names the item that
+# must fail.
 clock_report_bad: $(ROUTED_DEF)
 	@mkdir -p $(OWN_DIR)/clock_bad
 	@check=$$(sed -n 's/^# expect: *//p' $(CLOCK_BAD_CASE)); \
@@ -426,7 +443,7 @@ clock_report_bad: $(ROUTED_DEF)
 crossing_report: $(ROUTED_DEF)
 	@mkdir -p $(OWN_DIR)/crossing
 	@rm -f $(OWN_DIR)/crossing/crossing_report.txt
-	@$(call crossing_report_run,$(SDC_FILE),$(OWN_DIR)/crossing); status=$$?; \
+	@$(call crossing_report_run,$(SDC_FILE),$(OWN_DIR)/crossing,$(CROSSING_BESIDE:%=--beside %)); status=$$?; \
 	  if [ -s $(OWN_DIR)/crossing/crossing_report.txt ]; then \
 	    sed -n '/^launch/,/^$$/p;/passed, /p' $(OWN_DIR)/crossing/crossing_report.txt; \
 	    grep '^FAIL' $(OWN_DIR)/crossing/crossing_report.txt; \
@@ -456,6 +473,50 @@ check_floorplan_routed: $(ROUTED_DEF)
 	@python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --settings $(SETTINGS) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) > $(OWN_DIR)/floorplan_routed.txt; status=$$?; \
 	  cat $(OWN_DIR)/floorplan_routed.txt; exit $$status
+
+# The routed abstract and layout against those of a reference release, which
+# FOOTPRINT_LEF and FOOTPRINT_DEF name; neither has a default. Each bad case
+# describes one change, which is applied at run time to a copy of the
+# reference LEF or DEF in the own folder, and names the item that must
+# refuse it in a line '# expect:'.
+.PHONY: check_footprint check_footprint_bad footprint_reference
+
+FOOTPRINT_CASE_DIR = tests/cases/cmb135
+FOOTPRINT_CASES    = $(sort $(wildcard $(FOOTPRINT_CASE_DIR)/footprint_*.lef $(FOOTPRINT_CASE_DIR)/footprint_*.def))
+
+# footprint_run abstract, layout
+footprint_run = python3 scripts/check_footprint.py --lef $(1) --def $(2) \
+  --reference-lef $(FOOTPRINT_LEF) --reference-def $(FOOTPRINT_DEF) --macro-lef $(MACRO_LEFS)
+
+footprint_reference:
+	@test -n "$(FOOTPRINT_LEF)" -a -n "$(FOOTPRINT_DEF)" || { echo "check_footprint: name the" \
+	  "reference, as in make check_footprint FOOTPRINT_LEF=REF.lef FOOTPRINT_DEF=REF.def"; exit 1; }
+
+check_footprint: footprint_reference $(ROUTED_DEF)
+	@mkdir -p $(OWN_DIR)
+	@$(call footprint_run,$(ROUTED_DIR)/$(DESIGN_TOP).lef,$(ROUTED_DEF)) > $(OWN_DIR)/footprint.txt; \
+	  status=$$?; cat $(OWN_DIR)/footprint.txt; exit $$status
+
+check_footprint_bad: footprint_reference
+	@test -n "$(FOOTPRINT_CASES)" || (echo "no footprint cases in $(FOOTPRINT_CASE_DIR)"; exit 1)
+	@mkdir -p $(OWN_DIR)/footprint_bad
+	@for bad in $(FOOTPRINT_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
+	  copy=$(OWN_DIR)/footprint_bad/$$(basename $$bad); \
+	  lef=$(FOOTPRINT_LEF); def=$(FOOTPRINT_DEF); \
+	  case $$bad in \
+	    *.lef) reference=$$lef; lef=$$copy ;; \
+	    *.def) reference=$$def; def=$$copy ;; \
+	  esac; \
+	  python3 $(FOOTPRINT_CASE_DIR)/footprint_case.py $$bad $$reference $$copy || exit 1; \
+	  if $(call footprint_run,$$lef,$$def) > $$copy.txt 2>&1; then \
+	    echo "check_footprint passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " $$copy.txt; then \
+	    echo "check_footprint did not refuse $$bad on '$$check': $$copy.txt"; exit 1; \
+	  fi; \
+	  grep "^FAIL  $$check " $$copy.txt; \
+	  echo "check_footprint refused $$bad on $$check, as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off check and reports for the run record
@@ -580,6 +641,28 @@ sram_report_bad:
 	  fi; \
 	done; exit $$status
 
+# The worst setup path of each path group at the slow corner with the
+# level's functional constraints, on the placed layout with its parasitics
+# estimated, or with PATH_STAGE=routed on the routed layout and its
+# parasitics. The clocks are ideal until the layout has a clock tree.
+.PHONY: path_groups
+
+PATH_STAGE       ?= placed
+PATH_DEF_placed   = $(PLACED_DEF)
+PATH_DEF_routed   = $(ROUTED_DEF)
+PATH_SPEF_routed  = $(ROUTED_SPEF)
+PATH_REPORT       = $(OWN_DIR)/path_groups_$(PATH_STAGE).txt
+
+path_groups:
+	@test -n "$(PATH_DEF_$(PATH_STAGE))" || (echo "path_groups: PATH_STAGE is placed or routed"; exit 1)
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(PATH_REPORT)
+	@GROUPS_DEF=$(PATH_DEF_$(PATH_STAGE)) GROUPS_SPEF=$(PATH_SPEF_$(PATH_STAGE)) GROUPS_SDC=$(SDC_FILE) \
+	  GROUPS_OUT=$(PATH_REPORT) $(PNR_RUN) scripts/path_groups.tcl \
+	  > $(OWN_DIR)/path_groups_$(PATH_STAGE)_log.txt 2>&1; status=$$?; \
+	  test -s $(PATH_REPORT) && cat $(PATH_REPORT); \
+	  test $$status -eq 0 || tail -5 $(OWN_DIR)/path_groups_$(PATH_STAGE)_log.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Release 1.1: saturation count, an ECO on the released layout
 # ----------------------------------------------------------------------------
@@ -645,7 +728,7 @@ eco_finish: eco_route eco_source
 # benches may not reach inside the design, so this one runs here, on the
 # patched RTL. Its bad case stops the gate from ever closing.
 ENGINE_GATE_BENCH = tb_engine_gate
-ENGINE_GATE_ARGS  = +test=code +seed=6 +gate_check +period_ns=8.51
+ENGINE_GATE_ARGS  = +test=code +seed=6 +gate_check +period_ns=$(MAIN_PERIOD)
 ENGINE_GATE_CASE  = tests/cases/engine_gate_stuck.patch
 
 # The patched copy that the bench runs on; the derivative passes its own.
@@ -785,11 +868,62 @@ $(CMB12_DESIGN): $(CMB12_SOURCE)/inputs.sha256
 
 cmb12_source: $(CMB12_DESIGN)
 
-# The engine count check of the derivative's bench and its bad case.
+# The engine count check of a patched copy's bench and its bad case, run on
+# the derivative as cmb12_bench_count.
 include cmb12/bench.mk
 
 cmb12_%: $(CMB12_DESIGN)
 	@$(CMB12_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the 135 MHz speed grade maritime_cmb12_135
+# ----------------------------------------------------------------------------
+
+# Release 1.2's RTL and bench with the speed grade's own patches on top, in
+# a copy whose design description takes its clk_main period from the periods
+# file that its constraints read. The cell keeps release 1.2's name. Every
+# target of this Makefile runs on it as cmb135_TARGET.
+CMB135_LEVEL    = maritime_cmb12_135
+CMB135_DIR      = $(BUILD)/cmb135
+CMB135_SOURCE   = $(CMB135_DIR)/source
+CMB135_DESIGN   = $(CMB135_DIR)/design.json
+CMB135_SETTINGS = flow/maritime_cmb12_135.mk
+CMB135_PERIODS  = constraints/periods_135.tcl
+CMB135_PATCHES  = $(sort $(wildcard cmb135/*.patch))
+CMB135_RTL      = $(subst $(CMB12_SOURCE)/,$(CMB135_SOURCE)/,$(CMB12_RTL))
+CMB135_CASES    = tests/cases/cmb135
+CMB135_MAKE     = $(MAKE) --no-print-directory SETTINGS=$(CMB135_SETTINGS) BUILD=$(CMB135_DIR) \
+                  RTL_FILES="$(CMB135_RTL)" TB_DIR=$(CMB135_SOURCE)/tb \
+                  GATE_SOURCE=$(CMB135_SOURCE) GATE_DESIGN=$(CMB135_DESIGN) GATE_DIR=$(CMB135_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/cmb135 PICTURE_DIR=runs/cmb135 \
+                  CLOCK_BAD_CASE=$(CMB135_CASES)/clock_memory_lag.tcl \
+                  CROSS_BAD_CASE=$(CMB135_CASES)/crossing_unexplained.sdc \
+                  CROSSING_BESIDE=runs/reports/cmb12/crossing_report.txt
+
+.PHONY: cmb135_source
+
+$(CMB135_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(CMB135_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
+	  $(CMB135_PATCHES) $(CMB135_PERIODS) scripts/eco_design.py
+
+$(CMB135_DESIGN): $(CMB135_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" -a -n "$(CMB12_PATCHES)" || (echo "cmb135: no patches"; exit 1)
+	@rm -rf $(CMB135_SOURCE)/rtl $(CMB135_SOURCE)/tb $(CMB135_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(CMB135_SOURCE)/
+	@for patch in $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_PATCHES); do \
+	  echo "cmb135: $$patch"; patch -p1 -s -d $(CMB135_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(CMB135_SOURCE)/design.json $(CMB135_SOURCE) --top $(CMB12_TOP) \
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --periods $(CMB135_PERIODS) > $@.tmp && mv $@.tmp $@
+
+cmb135_source: $(CMB135_DESIGN)
+
+include cmb135/bench.mk
+
+cmb135_%: $(CMB135_DESIGN)
+	@$(CMB135_MAKE) $*
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -798,6 +932,7 @@ cmb12_%: $(CMB12_DESIGN)
 SIGNOFF_FLAGS       ?=
 ECO_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
 CMB12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+CMB135_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS           = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
                        handoff_check
 OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
@@ -806,11 +941,15 @@ ECO_OWN_CHECKS       = $(OWN_CHECKS) engine_gate survivor_proof $(OWN_BAD_CHECKS
                        survivor_proof_bad
 CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count survivor_proof \
                        $(OWN_BAD_CHECKS) sram_report_bad engine_gate_bad bench_count_bad survivor_proof_bad
+CMB135_OWN_CHECKS    = $(OWN_CHECKS) sram_report check_footprint engine_gate bench_count survivor_proof \
+                       reset_run $(OWN_BAD_CHECKS) sram_report_bad check_footprint_bad engine_gate_bad \
+                       bench_count_bad survivor_proof_bad reset_run_bad
 
-# The three levels are signed off side by side, each with this many cores
-# for the sign-off command and its own checks. The layouts are built first,
-# at THREADS, since the router repeats a run exactly only at a fixed count.
-LEVEL_THREADS ?= 5
+# The four levels are signed off in two waves of two side by side, each
+# level with this many cores for the sign-off command and its own checks, so
+# that memory stays within the machine's. The layouts are built first, at
+# THREADS, since the router repeats a run exactly only at a fixed count.
+LEVEL_THREADS ?= 7
 
 # signoff_level configuration, out folder, flags, make command and target
 # prefix, own folder, excerpt folder, own checks. Every check runs, even after one fails, and the level
@@ -850,9 +989,6 @@ eco_check_%:
 own12_sram_report:
 	@$(CMB12_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
 
-own12_bench_count own12_bench_count_bad:
-	@$(MAKE) --no-print-directory $(patsubst own12_%,cmb12_%,$@)
-
 # The survivor proof of release 1.1 on the derivative's copy of clips().
 own12_survivor_proof own12_survivor_proof_bad: $(CMB12_DESIGN)
 	@$(MAKE) --no-print-directory $(patsubst own12_%,%,$@) SURVIVOR_DIR=$(CMB12_DIR) \
@@ -861,32 +997,62 @@ own12_survivor_proof own12_survivor_proof_bad: $(CMB12_DESIGN)
 own12_%:
 	@$(CMB12_MAKE) $*
 
-# Release 1.0's database, the ECO of release 1.1 on it and the derivative
-# are built, and the three levels are then signed off side by side, each
-# with its own checks. Each level's lines are printed once it ends. A run
-# that moves the recorded figures takes SIGNOFF_FLAGS=--record.
+# The speed grade's own checks. The footprint is compared with release
+# 1.2's routed abstract and layout, and the resets run and its bad case run
+# in this make, on the speed grade's copy.
+own135_sram_report:
+	@$(CMB135_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+own135_check_footprint own135_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(CMB135_MAKE) $(patsubst own135_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+own135_survivor_proof own135_survivor_proof_bad: $(CMB135_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst own135_%,%,$@) SURVIVOR_DIR=$(CMB135_DIR) \
+	  SURVIVOR_DESIGN=$(CMB135_DESIGN) SURVIVOR_SOURCE=$(CMB135_SOURCE)/rtl/cmb_combiner.sv
+
+own135_reset_run own135_reset_run_bad:
+	@$(MAKE) --no-print-directory $(patsubst own135_%,cmb135_%,$@)
+
+own135_%:
+	@$(CMB135_MAKE) $*
+
+# Release 1.0's database, the ECO of release 1.1 on it, the derivative and
+# its speed grade are built, and the four levels are then signed off in two
+# waves, each level with its own checks: the speed grade beside release 1.0,
+# then the ECO beside the derivative. Each wave's lines are printed once it
+# ends. A run that moves the recorded figures takes SIGNOFF_FLAGS=--record.
 SIGNOFF_DIR = $(BUILD)/signoff
+
+level_full   = $(call signoff_level,$(DESIGN_TOP),$(SIGNOFF_DIR)/full,$(SIGNOFF_FLAGS),$(LEVEL_MAKE) ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))
+level_eco    = $(call signoff_level,$(DESIGN_TOP)_eco,$(SIGNOFF_DIR)/eco,$(ECO_SIGNOFF_FLAGS),$(LEVEL_MAKE) eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))
+level_cmb12  = $(call signoff_level,$(CMB12_TOP),$(SIGNOFF_DIR)/cmb12,$(CMB12_SIGNOFF_FLAGS),$(LEVEL_MAKE) own12_,$(CMB12_DIR)/own,runs/signoff/cmb12,$(CMB12_OWN_CHECKS))
+level_cmb135 = $(call signoff_level,$(CMB135_LEVEL),$(SIGNOFF_DIR)/cmb135,$(CMB135_SIGNOFF_FLAGS),$(LEVEL_MAKE) own135_,$(CMB135_DIR)/own,runs/signoff/cmb135,$(CMB135_OWN_CHECKS))
+
+# signoff_wave first level, second level
+define signoff_wave
+($(level_$(1))) > $(SIGNOFF_DIR)/$(1)_level.txt 2>&1 & first=$$!; \
+($(level_$(2))) > $(SIGNOFF_DIR)/$(2)_level.txt 2>&1 & second=$$!; \
+wait $$first || status=1; \
+wait $$second || status=1; \
+for level in $(1) $(2); do \
+  echo "== level $$level"; cat $(SIGNOFF_DIR)/$${level}_level.txt; \
+done
+endef
 
 signoff:
 	$(MAKE) handoff
 	$(MAKE) eco_handoff
 	$(MAKE) cmb12_handoff
+	$(MAKE) cmb135_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	($(call signoff_level,$(DESIGN_TOP),$(SIGNOFF_DIR)/full,$(SIGNOFF_FLAGS),$(LEVEL_MAKE) ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))) \
-	  > $(SIGNOFF_DIR)/full_level.txt 2>&1 & full=$$!; \
-	($(call signoff_level,$(DESIGN_TOP)_eco,$(SIGNOFF_DIR)/eco,$(ECO_SIGNOFF_FLAGS),$(LEVEL_MAKE) eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))) \
-	  > $(SIGNOFF_DIR)/eco_level.txt 2>&1 & eco=$$!; \
-	($(call signoff_level,$(CMB12_TOP),$(SIGNOFF_DIR)/cmb12,$(CMB12_SIGNOFF_FLAGS),$(LEVEL_MAKE) own12_,$(CMB12_DIR)/own,runs/signoff/cmb12,$(CMB12_OWN_CHECKS))) \
-	  > $(SIGNOFF_DIR)/cmb12_level.txt 2>&1 & cmb12=$$!; \
-	for level in full eco cmb12; do \
-	  eval wait \$$$$level || status=1; \
-	  echo "== level $$level"; cat $(SIGNOFF_DIR)/$${level}_level.txt; \
-	done; \
+	$(call signoff_wave,cmb135,full); \
+	$(call signoff_wave,eco,cmb12); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -908,7 +1074,7 @@ CI12_THREADS    = 2
 .PHONY: early_signoff eco_early_signoff eco_function
 
 early_signoff: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(CI_OUT)/early \
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(CI_OUT)/early \
 	  -j $(THREADS)
 
 # The ECO of release 1.1 on the routed layout: its constraints, and its

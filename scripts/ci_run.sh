@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci_run.sh : the steps of make ci, in three lanes
+# ci_run.sh : the steps of make ci, in four lanes
 # ============================================================================
 #
 # Called by the ci target of the Makefile, which sets the variables below.
@@ -18,6 +18,9 @@
 #                   its bad case, at CI_SIDE_THREADS threads; then,
 #                   once the layout lane has made the ECO, the ECO's
 #                   function group
+#   derivative lane the derivative's and then the speed grade's synthesis to
+#                   scan stitching, flow and floorplan checks with their bad
+#                   cases, equivalence and early sign-off, at CI12_THREADS
 #
 # The start builds everything that both lanes read, so that the two lanes
 # never build the same file. A failed step stops the steps after it in its
@@ -43,6 +46,8 @@ CHECK_STEPS=(check_flow check_flow_bad check_floorplan check_floorplan_bad equiv
 AFTER_LAYOUT_STEPS=(eco_function)
 CMB12_STEPS=(cmb12_scan_stitch cmb12_check_flow cmb12_check_flow_bad cmb12_check_floorplan
              cmb12_check_floorplan_bad cmb12_equiv cmb12_early_signoff)
+CMB135_STEPS=(cmb135_scan_stitch cmb135_check_flow cmb135_check_flow_bad cmb135_check_floorplan
+              cmb135_check_floorplan_bad cmb135_equiv cmb135_early_signoff)
 
 mkdir -p "$CI_OUT"
 rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
@@ -97,7 +102,7 @@ echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS, derivativ
 flow_status=0
 cmb12_lane_pid=
 if [[ -n $cmb12_pid ]]; then
-  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" &
+  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" &
   cmb12_lane_pid=$!
 fi
 if lane "$CI_THREADS" "${START_STEPS[@]}"; then
@@ -134,7 +139,7 @@ fi
 echo "steps:"
 passed=0 failed=0 missing=0
 for name in cmb12_source "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
-            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}"; do
+            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
     sed 's/^/  /' "$CI_OUT/$name.verdict"
     if grep -q " pass " "$CI_OUT/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi

@@ -9,19 +9,42 @@ and model paths of the patched description are moved into the copy. The
 specification and flow entries stay with the project. A derivative names
 its own top cell with --top, a file that its patches renamed with --rename,
 and its bench's run arguments with --plusargs (a file of one run a line).
+A speed grade gives its clock periods with --periods, the constraints' file
+of periods, whose 'set main_period' and 'set ring_period' lines set the
+periods of clk_main and clk_ring; every other clock must be absent.
 
     eco_design.py PATCHED_DESIGN.json COPY_FOLDER [--top NAME]
-                  [--rename OLD=NEW ...] [--plusargs FILE]
+                  [--rename OLD=NEW ...] [--plusargs FILE] [--periods FILE]
 """
 
 import argparse
 import json
 import os
+import re
 import sys
+
+PERIOD_PORTS = {"main_period": "clk_main", "ring_period": "clk_ring"}
 
 
 def moved(paths, folder):
     return [os.path.join(folder, path) for path in paths]
+
+
+def periods(path):
+    """{port: period in ns} from the 'set NAME VALUE' lines of a periods file."""
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.fullmatch(r"\s*set\s+(\w+)\s+(\S+)\s*", line)
+            if match and match[1] in PERIOD_PORTS:
+                try:
+                    found[PERIOD_PORTS[match[1]]] = float(match[2])
+                except ValueError:
+                    sys.exit(f"eco_design: {path}: {match[1]} is not a number: {match[2]}")
+    missing = sorted(set(PERIOD_PORTS.values()) - set(found))
+    if missing:
+        sys.exit(f"eco_design: {path} gives no period for {', '.join(missing)}")
+    return found
 
 
 def main():
@@ -31,6 +54,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--rename", action="append", default=[])
     parser.add_argument("--plusargs")
+    parser.add_argument("--periods")
     args = parser.parse_args()
     with open(args.design) as stream:
         design = json.load(stream)
@@ -48,6 +72,14 @@ def main():
         if not runs:
             sys.exit(f"eco_design: no runs in {args.plusargs}")
         design["bench"]["plusargs"] = runs
+    if args.periods:
+        wanted = periods(args.periods)
+        clocks = {clock["port"]: clock for clock in design["clocks"]}
+        if set(clocks) != set(wanted):
+            sys.exit(f"eco_design: the description's clocks {sorted(clocks)} are not {sorted(wanted)}")
+        for port, period in wanted.items():
+            clocks[port]["period_ns"] = period
+            clocks[port]["target_ns"] = period
     design["files"] = moved(design["files"], args.folder)
     design["inc"] = moved(design.get("inc", []), args.folder)
     bench = design["bench"]
