@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 # Each MEMORY_LEADS triple is a master/pin pattern, first match taken, with
 # the least and greatest lead in ns of the pin against the earliest register
 # that its port reads into. A read pin outside its window has its clock
-# buffer resized to land nearest the window's middle.
+# buffer resized, and a buffer added in front where that lands nearer the
+# window's middle.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -98,8 +99,66 @@ proc lead_of {iterm reference} {
   expr {$reference - [clock_arrival [sta_pin $iterm] $::main_clock slow]}
 }
 
-set leads    [expr {[info exists ::env(MEMORY_LEADS)] ? $::env(MEMORY_LEADS) : ""}]
-set sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leads [expr {[info exists ::env(MEMORY_LEADS)] ? $::env(MEMORY_LEADS) : ""}]
+
+# Clock buffers below sg13g2_buf_4 give a memory clock pin too slow an edge.
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set added_buffers 0
+
+proc remove_added {buffer iterm} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $iterm connect $input
+}
+
+# The ways tried for a pin outside its window: its clock buffer in each
+# size, with or without one more buffer of each size in front of the pin.
+proc settle_lead {iterm reference middle} {
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni [concat $::sizes sg13g2_buf_1 sg13g2_buf_2]} {
+    return "no clock buffer to size"
+  }
+  set original [[$driver getMaster] getName]
+  set best ""
+  foreach extra [concat {""} $::sizes] {
+    set buffer ""
+    if {$extra ne ""} {
+      set name clock_lead_$::added_buffers
+      set created [insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] \
+        -buffer_name $name -net_name ${name}_out]
+      set buffer [$::block findInst [get_full_name $created]]
+    }
+    foreach cell $::sizes {
+      $driver swapMaster [$::db findMaster $cell]
+      set error [expr {abs([lead_of $iterm $reference] - $middle)}]
+      if {$best eq "" || $error < $best_error} {
+        lassign [list [list $cell $extra] $error] best best_error
+      }
+    }
+    if {$buffer ne ""} {
+      remove_added $buffer $iterm
+    }
+  }
+  lassign $best cell extra
+  $driver swapMaster [$::db findMaster $cell]
+  set done "[plain [$driver getName]] from $original to $cell"
+  if {$extra ne ""} {
+    set name clock_lead_$::added_buffers
+    insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] -buffer_name $name -net_name ${name}_out
+    incr ::added_buffers
+    append done ", $extra added"
+  }
+  return $done
+}
+
 set leads_file [open $out/memory_leads.txt w]
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
@@ -124,29 +183,13 @@ foreach inst $macros {
     set middle [expr {($least + $greatest) / 2.0}]
     set reference [tcl::mathfunc::min {*}[lmap pin $captures {clock_arrival $pin $main_clock slow}]]
     set start [lead_of $iterm $reference]
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    set resized ""
-    if {($start < $least || $start > $greatest) && $driver ne "" &&
-        [[$driver getMaster] getName] in $sizes} {
-      set best ""
-      foreach cell $sizes {
-        $driver swapMaster [$db findMaster $cell]
-        set error [expr {abs([lead_of $iterm $reference] - $middle)}]
-        if {$best eq "" || $error < $best_error} {
-          lassign [list $cell $error] best best_error
-        }
-      }
-      $driver swapMaster [$db findMaster $best]
-      set resized " [plain [$driver getName]] to $best,"
+    set done "kept"
+    if {$start < $least || $start > $greatest} {
+      set done [settle_lead $iterm $reference $middle]
     }
     set lead [lead_of $iterm $reference]
-    puts $leads_file [format "%-55s lead %6.3f ns from %6.3f, window %.2f to %.2f,%s %s" \
-      "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $lead $start $least $greatest $resized \
+    puts $leads_file [format "%-55s lead %6.3f ns from %6.3f, window %.2f to %.2f, %s, %s" \
+      "[plain [$inst getName]]/[[$iterm getMTerm] getName]" $lead $start $least $greatest $done \
       [expr {$lead >= $least && $lead <= $greatest ? "inside" : "outside"}]]
   }
 }
