@@ -203,6 +203,11 @@ set_io_pin_constraint -pin_names [get_ports $::env(WEST_PINS)] \
 set_io_pin_constraint -pin_names [get_ports $::env(EAST_PINS)] \
   -region right:[span [expr {$delay_top + $halo}] $east_top]
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# A level that keeps another's footprint takes its pin places as they are.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+  source $::env(PIN_PLACES)
+} else {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+}
 
 write_stage

@@ -10,6 +10,10 @@
 include flow/maritime_cmb12.mk
 
 LEVEL             = maritime_cmb12_135
+
+# Pins at release 1.2's places, generated from its routed layout by
+# scripts/pin_places.py, so that a chip takes the speed grade in its place.
+PIN_PLACES        = flow/maritime_cmb12_pins.tcl
 SDC_FILE          = constraints/func_135.sdc
 PERIODS_FILE      = constraints/periods_135.tcl
 
