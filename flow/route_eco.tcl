@@ -115,10 +115,33 @@ proc remove_added {buffer iterm} {
 }
 
 # The ways tried for a pin outside its window: its clock buffer in each
-# size, with or without one more buffer of each size in front of the pin.
+# size, or, where that buffer drives the pin alone, the pin taken up onto
+# the buffer's input net, each with or without one more buffer of each size
+# in front of the pin.
+proc extra_choices {iterm reference middle} {
+  set best ""
+  foreach extra [concat {""} $::sizes] {
+    set buffer ""
+    if {$extra ne ""} {
+      set created [insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] \
+        -buffer_name clock_lead_$::added_buffers -net_name clock_lead_${::added_buffers}_out]
+      set buffer [$::block findInst [get_full_name $created]]
+    }
+    set error [expr {abs([lead_of $iterm $reference] - $middle)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $extra $error]
+    }
+    if {$buffer ne ""} {
+      remove_added $buffer $iterm
+    }
+  }
+  return $best
+}
+
 proc settle_lead {iterm reference middle} {
+  set net [$iterm getNet]
   set driver ""
-  foreach other [[$iterm getNet] getITerms] {
+  foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       set driver [$other getInst]
     }
@@ -127,32 +150,41 @@ proc settle_lead {iterm reference middle} {
     return "no clock buffer to size"
   }
   set original [[$driver getMaster] getName]
+  set upper [[$driver findITerm A] getNet]
   set best ""
-  foreach extra [concat {""} $::sizes] {
-    set buffer ""
-    if {$extra ne ""} {
-      set name clock_lead_$::added_buffers
-      set created [insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] \
-        -buffer_name $name -net_name ${name}_out]
-      set buffer [$::block findInst [get_full_name $created]]
-    }
-    foreach cell $::sizes {
-      $driver swapMaster [$::db findMaster $cell]
-      set error [expr {abs([lead_of $iterm $reference] - $middle)}]
-      if {$best eq "" || $error < $best_error} {
-        lassign [list [list $cell $extra] $error] best best_error
-      }
-    }
-    if {$buffer ne ""} {
-      remove_added $buffer $iterm
+  foreach cell $::sizes {
+    $driver swapMaster [$::db findMaster $cell]
+    lassign [extra_choices $iterm $reference $middle] extra error
+    if {$best eq "" || $error < [lindex $best 2]} {
+      set best [list $cell $extra $error]
     }
   }
+  $driver swapMaster [$::db findMaster $original]
+  set alone [expr {[llength [$net getITerms]] == 2 && [llength [$upper getITerms]] <= 8}]
+  if {$alone} {
+    $iterm disconnect
+    $iterm connect $upper
+    lassign [extra_choices $iterm $reference $middle] extra error
+    if {$error < [lindex $best 2]} {
+      set best [list up $extra $error]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
   lassign $best cell extra
-  $driver swapMaster [$::db findMaster $cell]
-  set done "[plain [$driver getName]] from $original to $cell"
+  if {$cell eq "up"} {
+    set done "taken up past [plain [$driver getName]]"
+    $iterm disconnect
+    $iterm connect $upper
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  } else {
+    $driver swapMaster [$::db findMaster $cell]
+    set done "[plain [$driver getName]] from $original to $cell"
+  }
   if {$extra ne ""} {
-    set name clock_lead_$::added_buffers
-    insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] -buffer_name $name -net_name ${name}_out
+    insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] \
+      -buffer_name clock_lead_$::added_buffers -net_name clock_lead_${::added_buffers}_out
     incr ::added_buffers
     append done ", $extra added"
   }
@@ -199,15 +231,14 @@ close $leads_file
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Only ends that fail on the routes are repaired, and hold with a little in
-# hand for the extraction of the new wires.
+# Setup is repaired only at ends that fail on the routes. Hold is repaired
+# to 0.05 ns wherever it is less, since the rerouted nets' extraction moved
+# it by up to 0.03 ns.
 set figures [write_slack_report $out/slack_leads.txt]
 if {[dict get $figures setup]} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning
 }
-if {[dict get $figures hold]} {
-  repair_timing -hold -hold_margin 0.02
-}
+repair_timing -hold -hold_margin 0.05
 
 # Only new and changed cells move in legalisation.
 set status {}
