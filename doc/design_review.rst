@@ -198,3 +198,39 @@ R17   medium    The parts of the 4,428 cells that the       Figures corrected. T
                 estimated for exactly three engines.        1.0. The derivative's trial synthesis
                                                             replaces the run 01a figures.
 ====  ========  ==========================================  ==========================================  ==============================
+
+6  Review of the 135 MHz speed grade
+====================================
+
+The plan of the speed grade, ``maritime_cmb12_135`` (specification, section
+15), was reviewed before its work began. Its findings continue the
+numbering and are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+R18   high      The first clock plan led every SRAM clock   Only the two delay-line read clocks         clock report of the speed
+                pin (about 1.95 to 2.10 ns) against         (``B_CLK``) lead, by 0.20 to 0.33 ns,       grade's routed layout
+                capture registers at about 2.35 to 2.55     inside release 1.2's main band; the banks   (``make cmb135_clock_report``):
+                ns. On the bank copy, a capture register    get no lead. The code memories take the     the lead of every SRAM clock
+                at 2.55 ns launches into the other bank's   least lead that their scan capture flops    pin against its window, the
+                clock pin at 1.95 ns, more than 0.6 ns      need, 0.04 to 0.20 ns (floorplan            read paths' skew with OCV and
+                apart with OCV after pessimism removal,     description, section 9.2).                  pessimism removal, the
+                and the derated pin lies below the 1.9 ns                                               clk_main windows and pair
+                floor.                                                                                  skews
+R19   medium    The plan's SRAM access times were the       The read budget is derived from the         floorplan description, section
+                first entries of the Liberty tables, at 8   Liberty views at the routed clock edge and  9.1, from run 33; the run
+                ps of clock edge and 0.8 fF. At the routed  load, with the capture register's own       record's read paths with their
+                edge and load the delay-line read is 6.95   cell.                                       capture cells, clock arrivals
+                ns derated, and with a scan capture flop                                                and slack
+                it is below zero at zero skew.
+R20   high      At 7.407 ns the resets run (seed 2) fails   The speed grade's patch lets the check      ``make cmb135_reset_run``
+                the clocking unit's check that no divided   count only edges after the reset            passes; its bad case
+                period is short, although none is: the      synchronizer releases. The bench stays as   ``make cmb135_reset_run_bad``
+                check reaches a ``clk_qtr`` edge from       it is. The weakness of releases 1.0 to      fails the released check at
+                before a held-clock reset.                  1.2 is listed in the testbench notes.       rtl/cmb_clocking.sv:211;
+                                                                                                        ``make reset_hold_probe``
+====  ========  ==========================================  ==========================================  ==============================
+
+R18's fix departs from the plan for the code memories, whose reads missed
+setup with no lead in runs 25 to 27 (run record "Runs 23 to 34").

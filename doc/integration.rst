@@ -22,8 +22,10 @@ specification.
 Release 1.1 is the current hand-off of ``maritime_cmb``. It is released
 with one listed miss of the sign-off, the mutant check, and is not signed
 off. Release 1.0 is the last signed-off release of the block. The
-twelve-channel block ``maritime_cmb12`` is handed off as release 1.2, with
-the same listed miss (section 9). Release 1.1 is the release 1.0 layout with
+twelve-channel block ``maritime_cmb12`` is handed off as release 1.2 at
+117.5 MHz and as release 1.3, its 135 MHz speed grade, each with the same
+listed miss (sections 9 and 10). A chip takes one of the two in the same
+place. Release 1.1 is the release 1.0 layout with
 the saturated-sample count added by an ECO (run record "Runs 15 to 17"), so
 its outline, pins, abstract and port timing budgets are those of release
 1.0, and every released cell keeps its place. ``make eco_handoff`` writes
@@ -470,3 +472,76 @@ lockup latches, and the shift mode's ports and timing are those of section
 5. The static drop is fed at the same assumed chip grid as in section 7.1,
 at 315 points on VDD and 315 on VSS of the derivative's wider outline.
 In run 22 its static drop was 0.10% at the workload's 78.9 mW (section 7.1).
+
+10  135 MHz speed grade
+=======================
+
+The speed grade (release 1.3) is the twelve-channel block of section 9
+closed at a 135 MHz main clock, for a chip whose RF band needs 33.75 Msps.
+It keeps the cell name ``maritime_cmb12``, so that it takes release 1.2's
+place in a chip floorplan unchanged. ``make cmb135_handoff`` writes its
+views into build/cmb135/finish/, with the file names and targets of section
+1 under the prefix ``cmb135_``, and ``make cmb135_handoff_check`` reads its
+SDC files alone as in section 1.
+
+The following are the same as in release 1.2: the ports and their layers
+and places, the die and core, the eight SRAMs with their places and pin
+ties, the supply straps and the assumed chip grid's feed points, the modes,
+resets, scan chains and host rules, and the function, with 2,052 samples of
+latency at 4 ``clk_main`` cycles a sample. ``make cmb135_check_footprint``
+compares the abstract and routed layout with release 1.2's.
+
+The periods of the speed grade and the share that the neighbours' port
+budgets now take of them are given in the table below.
+
+==================  ============  =================  ====================
+Clock or ports      Release 1.2   Release 1.3        Budget, share
+==================  ============  =================  ====================
+``clk_main``        8.510 ns      7.407 ns           setup uncertainty
+                                                     0.222 ns
+``clk_half``        17.020 ns     14.815 ns          0.444 ns
+``clk_qtr``         34.040 ns     29.630 ns          0.889 ns
+``clk_ring``        50 ns         50 ns              1.5 ns
+``replay_*`` in     45%           51%                3.8 ns
+``sample_sync`` in  54%           62%                4.6 ns
+``dac_*`` out       35%           41%                3.0 ns
+``ring_in_*``       50%           50%                25 ns
+``ring_out_*``      45%           45%                22.5 ns
+==================  ============  =================  ====================
+
+The clock windows of section 2 hold. The main tree leads the two delay-line
+read clocks (``B_CLK``) against their capture registers and the four code
+memories a little, and clocks the banks with their registers (floorplan
+description, section 9.2). The insertion delays and leads of the speed
+grade's routed layout (run 33), from the project's clock report
+(runs/reports/cmb135/clock_report.txt), are given in the table below.
+
+==========================  ========  ==============  ==============
+Sinks                       Count     Slow (ns)       Fast (ns)
+==========================  ========  ==============  ==============
+clk_main registers          13,396    2.23 to 2.47    0.95 to 1.06
+clk_main SRAM clock pins    10        2.01 to 2.39    0.86 to 1.03
+clk_half registers          403       2.58 to 2.63    1.10 to 1.13
+clk_qtr registers           199       2.59 to 2.64    1.14 to 1.16
+clk_ring registers          790       0.82 to 0.84    0.35 to 0.36
+==========================  ========  ==============  ==============
+
+The leads of the SRAM read clocks at the slow corner over the earliest of
+their capture registers are given in the table below.
+
+====================================  ===========  ==============
+Pin                                   Lead         Window
+====================================  ===========  ==============
+``u_ingest/u_delay_ram0`` ``B_CLK``   0.271 ns     0.20 to 0.33 ns
+``u_ingest/u_delay_ram1`` ``B_CLK``   0.263 ns     0.20 to 0.33 ns
+engine code memories ``A_CLK``        0.074 to     0.04 to 0.20 ns
+                                      0.131 ns
+tracking code memory ``A_CLK``        0.159 ns     0.04 to 0.20 ns
+banks ``A_CLK``                       0.007 and    -0.06 to 0.10 ns
+                                      0.038 ns
+====================================  ===========  ==============
+
+A chip that takes the speed grade in release 1.2's place must time its
+neighbours' paths at the new periods. The ports' budgets are unchanged in
+ns, so a neighbour that met them at 117.5 MHz meets them at 135 MHz only if
+its own logic fits the shorter period.

@@ -375,3 +375,14 @@ Tracked satellite *s* uses channel slot 12 + *s*, which the copy reads in
 epoch slot 12 + *s*. A flagged tracked-satellite slot takes effect at the next
 block start, where the host values replace the estimator's results, as in
 section 3.2 and the specification, section 6.2.
+
+7  135 MHz speed grade
+======================
+
+The speed grade of the twelve-channel block (release 1.3, specification,
+section 15) has the ports, frames, commands, ordering, host registers and
+status words of section 6 without change. Only the clocks are faster: a
+slot of four ``clk_main`` cycles lasts 29.630 ns, so DAC samples leave at
+33.75 Msps, and every time that the interface gives in ``clk_main`` cycles
+or slots is shorter in the same ratio. The ring runs at 20 MHz, as before.
+The port timing budgets in ns are those of section 1.

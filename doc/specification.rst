@@ -753,3 +753,53 @@ given in the interface specification, section 6.
 
 The cell count, core and die of ``maritime_cmb12`` are derived in the
 floorplan description, section 8.
+
+15  135 MHz speed grade
+=======================
+
+Release 1.3 is ``maritime_cmb12`` closed at a 135 MHz main clock, for a chip
+whose RF band needs 33.75 Msps. It is the sign-off level
+``maritime_cmb12_135`` and keeps the cell name ``maritime_cmb12``, so that it
+takes release 1.2's place on a chip. Its function, ports, modes, resets,
+memories and footprint are release 1.2's, and sections 2 to 12 and 14 hold
+for it at the periods of the table below. A sample still takes four
+``clk_main`` cycles, and the latency from a replay sample to its DAC sample
+is 2,052 samples, as in release 1.2.
+
+The clock periods and their setup uncertainty of 3% are given in the table
+below. They stand in constraints/periods_135.tcl, which the speed grade's
+constraints read and from which its design description takes the
+``clk_main`` period.
+
+==============================  ===================  ===================  ===========
+Clock                           Release 1.2          Release 1.3          Uncertainty
+==============================  ===================  ===================  ===========
+``clk_main``                    8.510 ns, 117.5 MHz  7.407 ns, 135 MHz    0.222 ns
+``clk_half``                    17.020 ns            14.815 ns            0.444 ns
+``clk_qtr``, sample rate        34.040 ns            29.630 ns            0.889 ns
+``clk_ring``                    50 ns                50 ns                1.5 ns
+``clk_main``, scan shift        40 ns                40 ns                1.2 ns
+==============================  ===================  ===================  ===========
+
+The neighbouring blocks' budgets at the ports are absolute, so they stay in
+ns and take a larger share of the period, as the table below gives.
+
+==================  ===============  ========================
+Ports               Budget           Share of the period
+==================  ===============  ========================
+``replay_*``        input 3.8 ns     51% of ``clk_main``
+``sample_sync``     input 4.6 ns     62% of ``clk_main``
+``dac_*``           output 3.0 ns    41% of ``clk_main``
+``ring_in_*``       input 25 ns      50% of ``clk_ring``
+``ring_out_*``      output 22.5 ns   45% of ``clk_ring``
+``scan_*``          40%              2.963 ns in func, 16 ns in shift
+==================  ===============  ========================
+
+The only change to the sources is in the clocking unit's check that no
+divided period is shorter than nominal, a simulation assertion that
+synthesis does not build. As released, its terms look back three
+``clk_main`` edges, and when the clock is held through a reset that falls
+on a ``clk_qtr`` edge they reach that edge from before the reset. The speed
+grade's check counts only edges after the reset synchronizer releases. The
+testbench notes, section 8, give the case and the same weakness of
+releases 1.0 to 1.2.
