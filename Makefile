@@ -906,7 +906,7 @@ CMB135_MAKE     = $(MAKE) --no-print-directory SETTINGS=$(CMB135_SETTINGS) BUILD
 $(CMB135_SOURCE)/inputs.sha256: FORCE
 	@mkdir -p $(CMB135_SOURCE)
 	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
-	  $(CMB135_PATCHES) $(CMB135_PERIODS) scripts/eco_design.py
+	  $(CMB135_PATCHES) $(CMB135_PERIODS) $(CMB135_SETTINGS) scripts/eco_design.py
 
 $(CMB135_DESIGN): $(CMB135_SOURCE)/inputs.sha256
 	@test -n "$(ECO_PATCHES)" -a -n "$(CMB12_PATCHES)" || (echo "cmb135: no patches"; exit 1)
@@ -916,7 +916,8 @@ $(CMB135_DESIGN): $(CMB135_SOURCE)/inputs.sha256
 	  echo "cmb135: $$patch"; patch -p1 -s -d $(CMB135_SOURCE) < $$patch || exit 1; \
 	done
 	@python3 scripts/eco_design.py $(CMB135_SOURCE)/design.json $(CMB135_SOURCE) --top $(CMB12_TOP) \
-	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --periods $(CMB135_PERIODS) > $@.tmp && mv $@.tmp $@
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --periods $(CMB135_PERIODS) \
+	  --flow-config $(CMB135_SETTINGS) --flow-sdc constraints/func_135.sdc > $@.tmp && mv $@.tmp $@
 
 cmb135_source: $(CMB135_DESIGN)
 

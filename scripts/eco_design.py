@@ -11,10 +11,13 @@ its own top cell with --top, a file that its patches renamed with --rename,
 and its bench's run arguments with --plusargs (a file of one run a line).
 A speed grade gives its clock periods with --periods, the constraints' file
 of periods, whose 'set main_period' and 'set ring_period' lines set the
-periods of clk_main and clk_ring; every other clock must be absent.
+periods of clk_main and clk_ring; every other clock must be absent. A level
+with its own flow settings and constraints names them with --flow-config
+and --flow-sdc.
 
     eco_design.py PATCHED_DESIGN.json COPY_FOLDER [--top NAME]
                   [--rename OLD=NEW ...] [--plusargs FILE] [--periods FILE]
+                  [--flow-config FILE] [--flow-sdc FILE]
 """
 
 import argparse
@@ -55,6 +58,8 @@ def main():
     parser.add_argument("--rename", action="append", default=[])
     parser.add_argument("--plusargs")
     parser.add_argument("--periods")
+    parser.add_argument("--flow-config")
+    parser.add_argument("--flow-sdc")
     args = parser.parse_args()
     with open(args.design) as stream:
         design = json.load(stream)
@@ -80,6 +85,11 @@ def main():
         for port, period in wanted.items():
             clocks[port]["period_ns"] = period
             clocks[port]["target_ns"] = period
+    for key, path in (("config", args.flow_config), ("sdc", args.flow_sdc)):
+        if path:
+            if not os.path.isfile(path):
+                sys.exit(f"eco_design: {path} is missing")
+            design["flow"][key] = [path] if key == "sdc" else path
     design["files"] = moved(design["files"], args.folder)
     design["inc"] = moved(design.get("inc", []), args.folder)
     bench = design["bench"]
