@@ -25,3 +25,14 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 22,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
 22,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
 22,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
+23,cmb135,2641.4x1651.9,synth,-,-,-,-,-,41363,979103,-,-
+24,cmb135,2641.4x1651.9,place,-0.173,-9.090,-0.192,-,-,50514,1264187,51.95,-
+25,cmb135,2641.4x1651.9,cts,-0.090,-2.329,0.227,-,-,-,-,-,-
+26,cmb135,2641.4x1651.9,route,-0.299,-10.170,0.017,0,0,-,-,-,-
+27,cmb135,2641.4x1651.9,cts,-0.060,-1.229,0.237,-,-,-,-,-,-
+28,cmb135,2641.4x1651.9,route,0.165,0.000,0.048,0,0,-,-,-,-
+29,cmb135,2641.4x1651.9,route,0.058,0.000,-0.035,0,0,-,-,-,-
+30,cmb135,2641.4x1651.9,route,-0.058,-0.058,0.058,0,0,-,-,-,-
+31,cmb135,2641.4x1651.9,route_eco,0.096,0.000,0.070,0,0,-,-,-,-
+32,cmb135,2641.4x1651.9,route_eco,0.096,0.000,0.070,0,0,-,-,-,-
+33,cmb135,2641.4x1651.9,route_eco,0.088,0.000,0.083,0,0,-,-,-,-

@@ -53,3 +53,21 @@ maritime_cmb12,setup_slack_ns,1.07411
 maritime_cmb12,synth_cells,40734
 maritime_cmb12,timed_endpoints,88961
 maritime_cmb12,wire_length_um,3.64779e+06
+maritime_cmb12_135,bench_cycles_per_sample,4
+maritime_cmb12_135,bench_latency_samples,2052
+maritime_cmb12_135,bench_latency_spread_samples,0
+maritime_cmb12_135,cell_area_um2,1.33246e+06
+maritime_cmb12_135,core_area_um2,4.36329e+06
+maritime_cmb12_135,die_area_um2,4.45696e+06
+maritime_cmb12_135,excepted_endpoints,1714
+maritime_cmb12_135,exceptions,18
+maritime_cmb12_135,hold_slack_ns,0.06566
+maritime_cmb12_135,latency_change_between_runs,0
+maritime_cmb12_135,max_delays_ns,7.407
+maritime_cmb12_135,multicycles,3
+maritime_cmb12_135,period_ns,7.407
+maritime_cmb12_135,power_mw,90.1043
+maritime_cmb12_135,setup_slack_ns,0.082784
+maritime_cmb12_135,synth_cells,41363
+maritime_cmb12_135,timed_endpoints,88961
+maritime_cmb12_135,wire_length_um,3.65644e+06
