@@ -25,6 +25,15 @@ note  pair clk_half to clk_qtr             no path
 PASS  pair clk_qtr to clk_main             0.315 ns over 40 register pairs, limit 0.6, u_combiner/clip_count[10]$_DFFE_PP0P_/CLK 2.661 to u_ring/response_hold[54]$_DFFE_PP_/CLK 2.346
 note  pair clk_qtr to clk_half             no path
 PASS  pair clk_qtr to clk_qtr              0.062 ns over 3873 register pairs, limit 0.6, u_combiner/gain_q[9]$_DFF_PP0_/CLK 2.661 to u_combiner/combined[17]$_DFF_PP0_/CLK 2.600
+note  lead g_engine[0].u_engine/u_code_ram/u_macro/A_CLK 0.166 ns over the earliest and 0.198 over the latest of 64 capture registers, no window set
+note  lead g_engine[1].u_engine/u_code_ram/u_macro/A_CLK 0.146 ns over the earliest and 0.210 over the latest of 64 capture registers, no window set
+note  lead u_ingest/u_delay_ram0/u_macro/A_CLK           write port, 0.260 ns against the mean of the clk_main registers
+note  lead u_ingest/u_delay_ram0/u_macro/B_CLK           0.239 ns over the earliest and 0.272 over the latest of 32 capture registers, no window set
+note  lead u_ingest/u_delay_ram1/u_macro/A_CLK           write port, 0.191 ns against the mean of the clk_main registers
+note  lead u_ingest/u_delay_ram1/u_macro/B_CLK           0.130 ns over the earliest and 0.206 over the latest of 32 capture registers, no window set
+note  lead u_ring/u_bank0/u_macro/A_CLK                  0.130 ns over the earliest and 0.211 over the latest of 64 capture registers, no window set
+note  lead u_ring/u_bank1/u_macro/A_CLK                  0.113 ns over the earliest and 0.210 over the latest of 64 capture registers, no window set
+note  lead u_track_code/u_code_ram/u_macro/A_CLK         0.170 ns over the earliest and 0.243 over the latest of 192 capture registers, no window set
 16 passed, 0 failed
 
 Clock report, fast corner
@@ -54,4 +63,13 @@ note  pair clk_half to clk_qtr             no path
 PASS  pair clk_qtr to clk_main             0.135 ns over 40 register pairs, limit 0.6, u_combiner/clip_count[10]$_DFFE_PP0P_/CLK 1.155 to u_ring/response_hold[54]$_DFFE_PP_/CLK 1.020
 note  pair clk_qtr to clk_half             no path
 PASS  pair clk_qtr to clk_qtr              0.025 ns over 3873 register pairs, limit 0.6, u_combiner/gain_q[9]$_DFF_PP0_/CLK 1.155 to u_combiner/combined[1]$_DFF_PP0_/CLK 1.130
+note  lead g_engine[0].u_engine/u_code_ram/u_macro/A_CLK 0.069 ns over the earliest and 0.084 over the latest of 64 capture registers, no window set
+note  lead g_engine[1].u_engine/u_code_ram/u_macro/A_CLK 0.064 ns over the earliest and 0.097 over the latest of 64 capture registers, no window set
+note  lead u_ingest/u_delay_ram0/u_macro/A_CLK           write port, 0.121 ns against the mean of the clk_main registers
+note  lead u_ingest/u_delay_ram0/u_macro/B_CLK           0.098 ns over the earliest and 0.115 over the latest of 32 capture registers, no window set
+note  lead u_ingest/u_delay_ram1/u_macro/A_CLK           write port, 0.095 ns against the mean of the clk_main registers
+note  lead u_ingest/u_delay_ram1/u_macro/B_CLK           0.067 ns over the earliest and 0.094 over the latest of 32 capture registers, no window set
+note  lead u_ring/u_bank0/u_macro/A_CLK                  0.064 ns over the earliest and 0.094 over the latest of 64 capture registers, no window set
+note  lead u_ring/u_bank1/u_macro/A_CLK                  0.049 ns over the earliest and 0.093 over the latest of 64 capture registers, no window set
+note  lead u_track_code/u_code_ram/u_macro/A_CLK         0.072 ns over the earliest and 0.102 over the latest of 192 capture registers, no window set
 11 passed, 0 failed
