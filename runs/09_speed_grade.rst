@@ -211,3 +211,62 @@ slacks and passes its 30 items.
 The footprint check finds the outline, the 83 signal pins, the eight
 memories and the supply shapes equal to release 1.2's, and every other own
 check of the level passes with its bad case.
+
+5  Sign-off (runs 33 and 34)
+============================
+
+Run 33 is ``signoff run signoff/maritime_cmb12_135.toml --record`` on run
+33's layout at commit c3920d1, at seven cores beside the own checks and a CI
+run, in 64 minutes. It passed 28 checks and failed only the mutant check, at
+25 of 30 against a bar of 26, with release 1.2's survivors of that draw. The kit's
+DRC deck took 3,806 s. The sign-off command's proofs of survivors 4, 9 and
+109 ran again under its fixed ``--cpu=20`` limit and ended with empty logs,
+so the miss was listed in signoff/pending with a reason that starts with
+``tool:``. The run wrote the speed grade's 18 recorded figures to
+runs/signoff.csv. Its main figures are given in the table below beside
+release 1.2's of run 22.
+
+==============================  ================  ================
+Figure                          1.2, run 22       1.3, run 33
+==============================  ================  ================
+period                          8.510 ns          7.407 ns
+setup, slow corner              +1.074 ns         +0.083 ns
+hold, fast corner               +0.059 ns         +0.066 ns
+cells, synthesis and placed     40,734, 53,153    41,363, 55,589
+utilization, routed             53.06%            53.52%
+power, workload                 78.9 mW           90.1 mW
+static IR drop                  0.10%             0.11%
+lines and branches covered      99.2%, 99.1%      99.2%, 99.1%
+mutants, all and control        25/30, 17/20      25/30, 18/20
+router and kit DRC, LVS         0                 0
+==============================  ================  ================
+
+Power rose by 14%, as the 15% faster clock predicts with the same
+workload, and the static drop with it. The plan's estimates of about 91 mW
+and 0.12% hold.
+
+Run 34 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS= CMB12_SIGNOFF_FLAGS= CMB135_SIGNOFF_FLAGS= RUN=34`` from a
+clean checkout of commit 18dc41b with an empty build folder, in 131 minutes.
+It built the four layouts at eight threads in 16 minutes, each at its
+recorded digest, the speed grade's at DEF 6bb4dd33... and netlist
+e4d0903a..., and then signed off the speed grade beside release 1.0 and
+release 1.1 beside release 1.2, at seven cores each. The verdicts are given
+in the table below. No level judged its figures by ``--record``, so the
+check of the recorded figures ran on all four.
+
+==========  ===============================================================
+Level       Verdict
+==========  ===============================================================
+1.0         SIGNOFF PASS under the release bars, 30 passed
+1.1         SIGNOFF OPEN, 30 passed, open: mutants
+1.2         SIGNOFF OPEN, 29 passed, open: mutants
+1.3         SIGNOFF OPEN, 29 passed, open: mutants (25 of 30)
+==========  ===============================================================
+
+Every own check of every level and every bad case exited 0. The speed
+grade's kit DRC took 3,370 s. The excerpts stand in runs/signoff/cmb135/,
+and the clock, crossing and SRAM slack reports of the build in
+runs/reports/cmb135/, written by ``make cmb135_reports RUN=34`` and the
+level's own checks after the run. A clean checkout of the same commit
+passed CI (32 steps) beside the run's first wave.

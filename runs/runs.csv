@@ -36,3 +36,8 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 31,cmb135,2641.4x1651.9,route_eco,0.096,0.000,0.070,0,0,-,-,-,-
 32,cmb135,2641.4x1651.9,route_eco,0.096,0.000,0.070,0,0,-,-,-,-
 33,cmb135,2641.4x1651.9,route_eco,0.088,0.000,0.083,0,0,-,-,-,-
+33,cmb135,2641.4x1651.9,signoff,0.083,0.000,0.066,0,0,55589,1332457,53.52,0.11
+34,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+34,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
+34,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
+34,cmb135,2641.4x1651.9,signoff,0.083,0.000,0.066,0,0,55589,1332457,53.52,0.11
