@@ -518,6 +518,42 @@ check_footprint_bad: footprint_reference
 	  echo "check_footprint refused $$bad on $$check, as it must"; \
 	done
 
+# The sign-off power of one level by unit, cell class and register, read
+# from the output folder of a sign-off run that POWER_SPLIT_DIR names; it has
+# no default. Each bad case holds one change, which is applied at run time to
+# a folder of links into POWER_SPLIT_DIR, and the refusal that it must give
+# in a line '# expect:'.
+.PHONY: power_split power_split_bad power_split_folder
+
+POWER_SPLIT_OUT      ?= $(OWN_DIR)/power_split.txt
+POWER_SPLIT_CASE_DIR  = tests/cases/power_split
+POWER_SPLIT_CASES     = $(sort $(wildcard $(POWER_SPLIT_CASE_DIR)/*.case))
+
+power_split_folder:
+	@test -n "$(POWER_SPLIT_DIR)" || { echo "power_split: name the sign-off folder, as in" \
+	  "make power_split POWER_SPLIT_DIR=DIR POWER_SPLIT_OUT=REPORT.txt"; exit 1; }
+
+power_split: power_split_folder
+	@mkdir -p $(dir $(POWER_SPLIT_OUT))
+	@python3 scripts/power_split.py $(POWER_SPLIT_DIR) --out $(POWER_SPLIT_OUT) \
+	  && cat $(POWER_SPLIT_OUT)
+
+power_split_bad: power_split_folder
+	@test -n "$(POWER_SPLIT_CASES)" || (echo "no power split cases in $(POWER_SPLIT_CASE_DIR)"; exit 1)
+	@mkdir -p $(OWN_DIR)/power_split_bad
+	@for bad in $(POWER_SPLIT_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
+	  copy=$(OWN_DIR)/power_split_bad/$$(basename $$bad .case); \
+	  python3 $(POWER_SPLIT_CASE_DIR)/power_case.py $$bad $(POWER_SPLIT_DIR) $$copy || exit 1; \
+	  if python3 scripts/power_split.py $$copy --out $$copy.txt > $$copy.log 2>&1; then \
+	    echo "power_split passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! grep -qF "power_split: $$check" $$copy.log; then \
+	    echo "power_split did not refuse $$bad with '$$check': $$copy.log"; exit 1; \
+	  fi; \
+	  cat $$copy.log; \
+	  echo "power_split refused $$bad, as it must"; \
+	done
+
 # ----------------------------------------------------------------------------
 # Hand-off check and reports for the run record
 # ----------------------------------------------------------------------------
@@ -662,6 +698,119 @@ path_groups:
 	  > $(OWN_DIR)/path_groups_$(PATH_STAGE)_log.txt 2>&1; status=$$?; \
 	  test -s $(PATH_REPORT) && cat $(PATH_REPORT); \
 	  test $$status -eq 0 || tail -5 $(OWN_DIR)/path_groups_$(PATH_STAGE)_log.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Workload power estimate
+# ----------------------------------------------------------------------------
+
+# The workload run of the design description on the netlist of one stage,
+# dumped from the end of its set-up to the end of the run, and the power of
+# that dump at the typical corner. POWER_STAGE is cts, with the parasitics
+# estimated from the placement, or route or finish, which read their SPEF.
+# The netlist and each pin's activity come from the stage's database in the
+# router's session, the power from OpenROAD on the stage's DEF: the router's
+# own engine gives the clock pins of the flops half the sign-off's internal
+# power. The target builds no stage, so that it can read another build's
+# folders; the results go to POWER_DIR. make lp_power_estimate, or with
+# POWER_STAGE=finish for the routed figure.
+.PHONY: power_estimate power_estimate_bad
+
+POWER_STAGE         ?= cts
+POWER_DIR           ?= $(GATE_DIR)/power_$(POWER_STAGE)
+POWER_DB_cts         = $(BUILD)/cts/$(DESIGN_TOP).odb
+POWER_DB_route       = $(BUILD)/route/$(DESIGN_TOP).odb
+POWER_DB_finish      = $(BUILD)/$(FINISH_FROM)/$(DESIGN_TOP).odb
+POWER_DB             = $(POWER_DB_$(POWER_STAGE))
+POWER_DEF            = $(BUILD)/$(POWER_STAGE)/$(DESIGN_TOP).def
+POWER_SPEF           = $(if $(filter route finish,$(POWER_STAGE)),$(wildcard $(BUILD)/$(POWER_STAGE)/$(DESIGN_TOP).spef))
+POWER_LIBS           = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+POWER_SDC            = $(dir $(SDC_FILE))environment.tcl
+POWER_BENCH          = tests/cases/power_estimate/power_window.sv
+POWER_TOP            = power_window
+POWER_SCOPE          = power_window/bench/dut
+POWER_MIN_ANNOTATED  = 0.95
+
+# The dump starts POWER_FROM clk_main cycles after reset and runs to the
+# end, or for POWER_CYCLES cycles. From 0 it covers the whole run, as the
+# sign-off's figure does; the workload's set-up ends near cycle 6,800.
+POWER_FROM          ?= 0
+POWER_CYCLES        ?= 0
+
+# The dump of a whole run takes some 6 GB, so it goes once its activity is
+# read, unless POWER_KEEP_DUMP is set.
+POWER_KEEP_DUMP     ?=
+
+# The bad case reads a short dump under the bench's own scope, which names
+# no net of the block.
+POWER_BAD_SCOPE      = power_window/bench
+POWER_BAD_CYCLES     = 1000
+
+# power_estimate_run folder, scope, cycles
+power_estimate_run = \
+  test -n "$(POWER_DB)" || { echo "power_estimate: POWER_STAGE is cts, route or finish"; exit 1; }; \
+  for file in $(POWER_DB) $(POWER_DEF) $(GATE_DESIGN); do \
+    test -f $$file || { echo "power_estimate: no $$file"; exit 1; }; \
+  done; \
+  rm -rf $(1) && mkdir -p $(1) || exit 1; \
+  start=$$(date +%s); \
+  POWER_STEP=netlist POWER_DB=$(POWER_DB) POWER_LIBS="$(POWER_LIBS)" POWER_OUT=$(1)/netlist.v \
+    $(PNR_RUN) scripts/power_estimate.tcl > $(1)/netlist_log.txt 2>&1 || \
+    { tail -5 $(1)/netlist_log.txt; echo "power_estimate: no netlist of $(POWER_DB)"; exit 1; }; \
+  python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+    root = os.path.commonpath(d["files"] + d["bench"]["files"]); \
+    print("\n".join(os.path.join(sys.argv[2], os.path.relpath(f, root)) for f in d["bench"]["files"]))' \
+    $(GATE_DESIGN) $(GATE_SOURCE) > $(1)/bench.f || exit 1; \
+  { printf '%s\n' $(GATE_MODELS) $(1)/netlist.v; cat $(1)/bench.f; echo $(POWER_BENCH); } > $(1)/files.f; \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    runs = [run.split() for run in d["bench"]["plusargs"] if "+test=workload" in run.split()]; \
+    main = [clock["period_ns"] for clock in d["clocks"] if clock["port"] == "clk_main"]; \
+    sys.exit("power_estimate: not one workload run") if len(runs) != 1 else None; \
+    sys.exit("power_estimate: no clk_main period") if len(main) != 1 else None; \
+    print("\n".join(runs[0] + ["+period_ns=%s" % main[0]]))' $(GATE_DESIGN) > $(1)/plusargs.f || exit 1; \
+  printf '%s\n' +power_vcd=$(1)/power.vcd +power_from=$(POWER_FROM) +power_cycles=$(3) >> $(1)/plusargs.f; \
+  $(call sim_gate,$(1)/files.f,$(POWER_TOP),$$(sed -n 's/^+seed=//p' $(1)/plusargs.f),$(1)/plusargs.f) \
+    > $(1)/sim.txt 2>&1; status=$$?; \
+  window=$$(sed -n 's/^POWER WINDOW \([0-9.]*\) \([0-9.]*\) ns.*/\1 \2/p' $(1)/sim.txt); \
+  if [ $$status -ne 0 ] || ! grep 'BENCH \(PASS\|FAIL\)' $(1)/sim.txt | tail -1 | grep -q 'BENCH PASS'; then \
+    tail -5 $(1)/sim.txt; echo "power_estimate: the workload run failed: $(1)/sim.txt"; exit 1; \
+  elif [ -z "$$window" ]; then \
+    grep '^POWER WINDOW' $(1)/sim.txt; echo "power_estimate: no dump window: $(1)/sim.txt"; exit 1; \
+  elif [ "$$(grep -c -m2 '^\#' $(1)/power.vcd 2>/dev/null)" != 2 ]; then \
+    echo "power_estimate: the dump $(1)/power.vcd holds no change"; exit 1; \
+  fi; \
+  grep '^POWER WINDOW' $(1)/sim.txt; \
+  echo "power_estimate: workload run $$(( $$(date +%s) - start )) s"; \
+  POWER_STEP=activity POWER_DB=$(POWER_DB) POWER_LIBS="$(POWER_LIBS)" POWER_VCD=$(1)/power.vcd \
+    POWER_SCOPE=$(2) POWER_WINDOW="$$window" POWER_OUT=$(1)/activity.txt \
+    $(PNR_RUN) scripts/power_estimate.tcl > $(1)/activity_log.txt 2>&1 || \
+    { tail -5 $(1)/activity_log.txt; echo "power_estimate: the dump was not read"; exit 1; }; \
+  test -n "$(POWER_KEEP_DUMP)" || rm -f $(1)/power.vcd; \
+  POWER_STEP=power POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_LIBS="$(POWER_LIBS)" \
+    POWER_SDC="$(POWER_SDC)" POWER_ACTIVITY=$(1)/activity.txt POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
+    POWER_OUT=$(1)/instances.tsv $(POWER_RUN) scripts/power_estimate.tcl > $(1)/power_log.txt 2>&1; \
+  status=$$?; \
+  grep '^power_estimate: ' $(1)/power_log.txt || tail -5 $(1)/power_log.txt; \
+  echo "power_estimate: $$(( $$(date +%s) - start )) s in all"; \
+  exit $$status
+
+power_estimate: $(GATE_DESIGN)
+	@($(call power_estimate_run,$(POWER_DIR),$(POWER_SCOPE),$(POWER_CYCLES))); status=$$?; \
+	  test $$status -ne 0 || cat $(POWER_DIR)/activity_pins.txt $(POWER_DIR)/power.txt; exit $$status
+
+power_estimate_bad: $(GATE_DESIGN)
+	@mkdir -p $(dir $(POWER_DIR))
+	@($(call power_estimate_run,$(POWER_DIR)_bad,$(POWER_BAD_SCOPE),$(POWER_BAD_CYCLES))) \
+	  > $(POWER_DIR)_bad.txt 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "power_estimate passed the scope $(POWER_BAD_SCOPE)"; exit 1; \
+	elif ! grep -q '^power_estimate: FAIL activity from the dump' $(POWER_DIR)_bad.txt; then \
+	  tail -5 $(POWER_DIR)_bad.txt; \
+	  echo "power_estimate did not refuse the scope $(POWER_BAD_SCOPE) on its pins: $(POWER_DIR)_bad.txt"; \
+	  exit 1; \
+	fi; \
+	grep '^power_estimate: FAIL' $(POWER_DIR)_bad.txt; \
+	echo "power_estimate refused the scope $(POWER_BAD_SCOPE), as it must"
 
 # ----------------------------------------------------------------------------
 # Release 1.1: saturation count, an ECO on the released layout
@@ -927,6 +1076,57 @@ cmb135_%: $(CMB135_DESIGN)
 	@$(CMB135_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# Release 1.4: the power recovery maritime_cmb12_lp
+# ----------------------------------------------------------------------------
+
+# Release 1.2's RTL and bench with release 1.3's clocking patch and the
+# recovery's own patches on top, at release 1.2's periods. The cell keeps
+# release 1.2's name. Every target of this Makefile runs on it as
+# lp_TARGET.
+LP_LEVEL        = maritime_cmb12_lp
+LP_DIR          = $(BUILD)/lp
+LP_SOURCE       = $(LP_DIR)/source
+LP_DESIGN       = $(LP_DIR)/design.json
+LP_SETTINGS     = flow/maritime_cmb12_lp.mk
+LP_PATCHES      = $(sort $(wildcard lp/*.patch))
+LP_RTL          = $(subst $(CMB12_SOURCE)/,$(LP_SOURCE)/,$(CMB12_RTL))
+LP_CASES        = tests/cases/lp
+LP_MAKE         = $(MAKE) --no-print-directory SETTINGS=$(LP_SETTINGS) BUILD=$(LP_DIR) \
+                  RTL_FILES="$(LP_RTL)" TB_DIR=$(LP_SOURCE)/tb \
+                  GATE_SOURCE=$(LP_SOURCE) GATE_DESIGN=$(LP_DESIGN) GATE_DIR=$(LP_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/lp PICTURE_DIR=runs/lp \
+                  ENGINE_GATE_CASE=$(LP_CASES)/engine_gate_stuck.patch \
+                  CROSSING_BESIDE=runs/reports/cmb12/crossing_report.txt
+
+.PHONY: lp_source
+
+$(LP_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(LP_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
+	  $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(LP_SETTINGS) scripts/eco_design.py
+
+$(LP_DESIGN): $(LP_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" -a -n "$(CMB12_PATCHES)" -a -n "$(LP_PATCHES)" || (echo "lp: no patches"; exit 1)
+	@rm -rf $(LP_SOURCE)/rtl $(LP_SOURCE)/tb $(LP_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(LP_SOURCE)/
+	@for patch in $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_ASSERTION_PATCH) $(LP_PATCHES); do \
+	  echo "lp: $$patch"; patch -p1 -s -d $(LP_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(LP_SOURCE)/design.json $(LP_SOURCE) --top $(CMB12_TOP) \
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) \
+	  --flow-config $(LP_SETTINGS) --flow-sdc constraints/func.sdc > $@.tmp && mv $@.tmp $@
+
+lp_source: $(LP_DESIGN)
+
+# The parameter apply probe of the held-slot engines and the check of the
+# new slot gates, on LP_SOURCE.
+include lp/bench.mk
+
+lp_%: $(LP_DESIGN)
+	@$(LP_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -934,6 +1134,7 @@ SIGNOFF_FLAGS       ?=
 ECO_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
 CMB12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 CMB135_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS           = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
                        handoff_check
 OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
@@ -945,12 +1146,17 @@ CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count survivo
 CMB135_OWN_CHECKS    = $(OWN_CHECKS) sram_report check_footprint engine_gate bench_count survivor_proof \
                        reset_run $(OWN_BAD_CHECKS) sram_report_bad check_footprint_bad engine_gate_bad \
                        bench_count_bad survivor_proof_bad reset_run_bad
+LP_OWN_CHECKS        = $(OWN_CHECKS) sram_report check_footprint engine_gate slot_gates bench_count \
+                       survivor_proof apply_probe power_split $(OWN_BAD_CHECKS) sram_report_bad \
+                       check_footprint_bad engine_gate_bad slot_gates_bad bench_count_bad \
+                       survivor_proof_bad apply_probe_bad power_split_bad
 
-# The four levels are signed off in two waves of two side by side, each
+# The five levels are signed off at most LEVEL_SLOTS side by side, each
 # level with this many cores for the sign-off command and its own checks, so
 # that memory stays within the machine's. The layouts are built first, at
 # THREADS, since the router repeats a run exactly only at a fixed count.
 LEVEL_THREADS ?= 7
+LEVEL_SLOTS   ?= 2
 
 # signoff_level configuration, out folder, flags, make command and target
 # prefix, own folder, excerpt folder, own checks. Every check runs, even after one fails, and the level
@@ -1018,42 +1224,76 @@ own135_reset_run own135_reset_run_bad:
 own135_%:
 	@$(CMB135_MAKE) $*
 
-# Release 1.0's database, the ECO of release 1.1 on it, the derivative and
-# its speed grade are built, and the four levels are then signed off in two
-# waves, each level with its own checks: the speed grade beside release 1.0,
-# then the ECO beside the derivative. Each wave's lines are printed once it
-# ends. A run that moves the recorded figures takes SIGNOFF_FLAGS=--record.
+# The power recovery's own checks. The footprint is compared with release
+# 1.2's routed abstract and layout, the apply probe runs its engines beside
+# release 1.2's, and the power split reads the level's sign-off folder.
+ownlp_sram_report:
+	@$(LP_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+ownlp_check_footprint ownlp_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(LP_MAKE) $(patsubst ownlp_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+ownlp_survivor_proof ownlp_survivor_proof_bad: $(LP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownlp_%,%,$@) SURVIVOR_DIR=$(LP_DIR) \
+	  SURVIVOR_DESIGN=$(LP_DESIGN) SURVIVOR_SOURCE=$(LP_SOURCE)/rtl/cmb_combiner.sv
+
+ownlp_apply_probe ownlp_apply_probe_bad ownlp_slot_gates ownlp_slot_gates_bad: $(LP_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownlp_%,lp_%,$@) THREADS=1
+
+ownlp_power_split ownlp_power_split_bad:
+	@$(MAKE) --no-print-directory $(patsubst ownlp_%,%,$@) POWER_SPLIT_DIR=$(SIGNOFF_DIR)/lp \
+	  POWER_SPLIT_OUT=$(LP_DIR)/own/power_split.txt OWN_DIR=$(LP_DIR)/own
+
+ownlp_%:
+	@$(LP_MAKE) $*
+
+# Release 1.0's database, the ECO of release 1.1 on it, the derivative, its
+# speed grade and its power recovery are built, and the five levels are then
+# signed off, each with its own checks, in the order of SIGNOFF_LEVELS: a
+# level starts as soon as one of the LEVEL_SLOTS runs before it ends. The
+# levels' lines are printed once all have ended. A run that moves the
+# recorded figures takes SIGNOFF_FLAGS=--record.
 SIGNOFF_DIR = $(BUILD)/signoff
 
 level_full   = $(call signoff_level,$(DESIGN_TOP),$(SIGNOFF_DIR)/full,$(SIGNOFF_FLAGS),$(LEVEL_MAKE) ,$(OWN_DIR),runs/signoff,$(OWN_CHECKS) $(OWN_BAD_CHECKS))
 level_eco    = $(call signoff_level,$(DESIGN_TOP)_eco,$(SIGNOFF_DIR)/eco,$(ECO_SIGNOFF_FLAGS),$(LEVEL_MAKE) eco_check_,$(ECO_DIR)/own,runs/signoff/eco,$(ECO_OWN_CHECKS))
 level_cmb12  = $(call signoff_level,$(CMB12_TOP),$(SIGNOFF_DIR)/cmb12,$(CMB12_SIGNOFF_FLAGS),$(LEVEL_MAKE) own12_,$(CMB12_DIR)/own,runs/signoff/cmb12,$(CMB12_OWN_CHECKS))
 level_cmb135 = $(call signoff_level,$(CMB135_LEVEL),$(SIGNOFF_DIR)/cmb135,$(CMB135_SIGNOFF_FLAGS),$(LEVEL_MAKE) own135_,$(CMB135_DIR)/own,runs/signoff/cmb135,$(CMB135_OWN_CHECKS))
+level_lp     = $(call signoff_level,$(LP_LEVEL),$(SIGNOFF_DIR)/lp,$(LP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownlp_,$(LP_DIR)/own,runs/signoff/lp,$(LP_OWN_CHECKS))
 
-# signoff_wave first level, second level
-define signoff_wave
-($(level_$(1))) > $(SIGNOFF_DIR)/$(1)_level.txt 2>&1 & first=$$!; \
-($(level_$(2))) > $(SIGNOFF_DIR)/$(2)_level.txt 2>&1 & second=$$!; \
-wait $$first || status=1; \
-wait $$second || status=1; \
-for level in $(1) $(2); do \
+SIGNOFF_LEVELS = lp full cmb135 eco cmb12
+
+# signoff_pool levels; each level leaves its exit status in a file of its own
+define signoff_pool
+running=0; \
+$(foreach level,$(1),rm -f $(SIGNOFF_DIR)/$(level)_status; \
+  if [ $$running -ge $(LEVEL_SLOTS) ]; then wait -n; running=$$((running - 1)); fi; \
+  ( ($(level_$(level))); echo $$? > $(SIGNOFF_DIR)/$(level)_status ) > $(SIGNOFF_DIR)/$(level)_level.txt 2>&1 & \
+  running=$$((running + 1)); ) \
+wait; \
+for level in $(1); do \
   echo "== level $$level"; cat $(SIGNOFF_DIR)/$${level}_level.txt; \
+  test "$$(cat $(SIGNOFF_DIR)/$${level}_status 2>/dev/null)" = 0 || status=1; \
 done
 endef
+
+# The pool waits for whichever run ends first, which needs bash.
+signoff: SHELL := /bin/bash
 
 signoff:
 	$(MAKE) handoff
 	$(MAKE) eco_handoff
 	$(MAKE) cmb12_handoff
 	$(MAKE) cmb135_handoff
+	$(MAKE) lp_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	$(call signoff_wave,cmb135,full); \
-	$(call signoff_wave,eco,cmb12); \
+	$(call signoff_pool,$(SIGNOFF_LEVELS)); \
 	exit $$status
 
 # ----------------------------------------------------------------------------

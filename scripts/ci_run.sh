@@ -18,9 +18,10 @@
 #                   its bad case, at CI_SIDE_THREADS threads; then,
 #                   once the layout lane has made the ECO, the ECO's
 #                   function group
-#   derivative lane the derivative's and then the speed grade's synthesis to
-#                   scan stitching, flow and floorplan checks with their bad
-#                   cases, equivalence and early sign-off, at CI12_THREADS
+#   derivative lane the derivative's, the speed grade's and then the power
+#                   recovery's synthesis to scan stitching, flow and
+#                   floorplan checks with their bad cases, equivalence and
+#                   early sign-off, at CI12_THREADS
 #
 # The start builds everything that both lanes read, so that the two lanes
 # never build the same file. A failed step stops the steps after it in its
@@ -48,6 +49,8 @@ CMB12_STEPS=(cmb12_scan_stitch cmb12_check_flow cmb12_check_flow_bad cmb12_check
              cmb12_check_floorplan_bad cmb12_equiv cmb12_early_signoff)
 CMB135_STEPS=(cmb135_scan_stitch cmb135_check_flow cmb135_check_flow_bad cmb135_check_floorplan
               cmb135_check_floorplan_bad cmb135_equiv cmb135_early_signoff)
+LP_STEPS=(lp_scan_stitch lp_check_flow lp_check_flow_bad lp_check_floorplan lp_check_floorplan_bad
+          lp_equiv lp_early_signoff)
 
 mkdir -p "$CI_OUT"
 rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
@@ -102,7 +105,7 @@ echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS, derivativ
 flow_status=0
 cmb12_lane_pid=
 if [[ -n $cmb12_pid ]]; then
-  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" &
+  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" &
   cmb12_lane_pid=$!
 fi
 if lane "$CI_THREADS" "${START_STEPS[@]}"; then

@@ -439,6 +439,81 @@ if {[llength $memory_rows]} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each clock gate with the registers below it, through the tree's buffers,
+# judged against its clock's window.
+set gate_master    sg13g2_slgcp*
+set tree_masters   {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+
+proc gate_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::latency $name]} {
+      lappend found $name
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[llength [lmap pattern $::tree_masters {expr {[string match $pattern $master] ? 1 : [continue]}}]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[gate_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set gate_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $gate_master [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [string map {\\ {}} [$inst getName]]
+  set sinks_below {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set sinks_below [gate_sinks [$iterm getNet]]
+    }
+  }
+  lappend gate_rows [list $gate $sinks_below]
+}
+if {![llength $gate_rows]} {
+  error "clock_report: no clock gate $gate_master"
+}
+
+puts $report ""
+set gate_width [tcl::mathfunc::max 36 {*}[lmap row $gate_rows {expr {[string length [lindex $row 0]] + 5}}]]
+foreach row [lsort -index 0 $gate_rows] {
+  lassign $row gate names
+  set item_name "gate $gate"
+  if {![llength $names]} {
+    puts $report [format "%-4s  %-*s %s" note $gate_width $item_name "no register below it"]
+    continue
+  }
+  set clock [lindex [dict get $latency [lindex $names 0]] 0]
+  set times [lmap name $names {lindex [dict get $latency $name] 1}]
+  set least [tcl::mathfunc::min {*}$times]
+  set greatest [tcl::mathfunc::max {*}$times]
+  lassign [dict get $windows $clock] low high
+  set detail [format "%s, %d registers, %.3f to %.3f ns" $clock [llength $names] $least $greatest]
+  if {$corner in $window_corners} {
+    item $item_name [expr {$least >= $low && $greatest <= $high}] \
+      [format "%s, window %.1f to %.1f" $detail $low $high] $gate_width
+  } else {
+    puts $report [format "%-4s  %-*s %s" note $gate_width $item_name \
+      "$detail, window set at the [join $window_corners {, }] corner"]
+  }
+}
+
 puts $report ""
 puts $report "$passed passed, $failed failed"
 close $report

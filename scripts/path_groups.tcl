@@ -99,6 +99,14 @@ set code_reads       [memory_pins $code_master *DOUT* output]
 set bank_reads       [memory_pins $bank_master *DOUT* output]
 set memory_inputs    [memory_pins * * input]
 
+# Enables of the clock gates, which the gate captures at its own clock pin.
+set gate_master  sg13g2_slgcp*
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ $gate_master" *] \
+                    -filter "name == GATE"]
+if {![llength $gate_enables]} {
+  error "path_groups: no clock gate $gate_master"
+}
+
 # The clock pin of a memory output or input shares its port letter (A_, B_).
 proc memory_clock_pin {pin} {
   set cell [get_cells -of_objects $pin]
@@ -168,6 +176,7 @@ set groups [list \
   "code reads"        1 [list [list -from $code_reads]] \
   "bank reads"        1 [list [list -from $bank_reads]] \
   "SRAM inputs"       0 [list [list -to $memory_inputs]] \
+  "gate enables"      0 [list [list -to $gate_enables]] \
   "clk_main logic"    0 [list [list -from $main_logic_launch -to $main_logic_capture]] \
   "ports"             0 [list [list -from [all_inputs -no_clocks] -to $all_capture_pins] \
                               [list -to [all_outputs]]] \
