@@ -31,6 +31,14 @@ export PNR_HOOKS
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The sign-off's power figure comes from OpenROAD's power engine, which
+# reads the router's layouts as DEF.
+POWER_RUN     = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 
