@@ -71,3 +71,21 @@ maritime_cmb12_135,setup_slack_ns,0.082784
 maritime_cmb12_135,synth_cells,41363
 maritime_cmb12_135,timed_endpoints,88961
 maritime_cmb12_135,wire_length_um,3.65644e+06
+maritime_cmb12_lp,bench_cycles_per_sample,4
+maritime_cmb12_lp,bench_latency_samples,2052
+maritime_cmb12_lp,bench_latency_spread_samples,0
+maritime_cmb12_lp,cell_area_um2,1.36479e+06
+maritime_cmb12_lp,core_area_um2,4.36329e+06
+maritime_cmb12_lp,die_area_um2,4.45696e+06
+maritime_cmb12_lp,excepted_endpoints,1714
+maritime_cmb12_lp,exceptions,18
+maritime_cmb12_lp,hold_slack_ns,0.070649
+maritime_cmb12_lp,latency_change_between_runs,0
+maritime_cmb12_lp,max_delays_ns,8.51
+maritime_cmb12_lp,multicycles,3
+maritime_cmb12_lp,period_ns,8.51
+maritime_cmb12_lp,power_mw,63.1069
+maritime_cmb12_lp,setup_slack_ns,0.908251
+maritime_cmb12_lp,synth_cells,44776
+maritime_cmb12_lp,timed_endpoints,88991
+maritime_cmb12_lp,wire_length_um,4.2392e+06
