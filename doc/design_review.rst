@@ -234,3 +234,57 @@ R20   high      At 7.407 ns the resets run (seed 2) fails   The speed grade's pa
 
 R18's fix departs from the plan for the code memories, whose reads missed
 setup with no lead in runs 25 to 27 (run record "Runs 23 to 34").
+
+7  Review of the power recovery
+===============================
+
+The plan of the power recovery, ``maritime_cmb12_lp`` (specification,
+section 16), was reviewed before its work began. Its findings continue the
+numbering and are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+R21   high      Held channel slots written in their         Slot *c* is written in phase *c* + 1,       the locked bench's twelve runs
+                channel's head cycle take an apply that     where the ring advanced and merged it,      on the patched RTL and the
+                reaches the engines in phase 0 of epoch     from a four-way select of that slot;        netlists (sign-off bench and
+                slot *c* + 1 into slots 0, 4 and 8 one      readers of fixed ring positions read by     gate simulation); ``make
+                sample late, and the workload, code and     select.                                     lp_apply_probe``, 174 cases of
+                tracking runs fail.                                                                     applies to every slot in every
+                                                                                                        epoch position against the
+                                                                                                        bench's model and release
+                                                                                                        1.2's engine; its bad case
+                                                                                                        ``make lp_apply_probe_bad``
+                                                                                                        fails a head-cycle write
+R22   high      A new slot gate closed during reset leaves  Every new gate takes its unit's             the random-start and capture
+                a slot with a random enable and amplitude,  ``gate_bypass`` (scan enable or reset) as   runs and the sign-off's gate
+                which adds to every engine sum until the    its test enable.                            simulation from random starts;
+                first commit.                                                                           the four-state run on the
+                                                                                                        routed netlist; ``make
+                                                                                                        lp_slot_gates``, which also
+                                                                                                        reads each gate open while its
+                                                                                                        unit's bypass is high
+R23   high      The plan's per-flop estimate summed to all  The split of run 22's layout was measured   run record "Runs 35 to 39",
+                of run 22's 78.9 mW with nothing for        before the first change (run 35) and rules  sections 1 and 2; the own
+                logic.                                      over the estimate. It found 5.1 uW for a    check ``power_split`` with its
+                                                            quiet flop clocked every cycle and the      bad case on every sign-off of
+                                                            correlator's ring, which the plan had left  the level; the sign-off power
+                                                            out. The goal stays 71.0 mW.                figure
+R24   medium    A tree rebuilt without release 1.2's        The memory clock pins keep release 1.2's    clock report of the routed
+                memory leads leaves less read slack and     tree rule (flow/cts.tcl, no aims). The      layout (``make
+                adds hold buffers at the SRAM inputs.       clock report judges each lead against a     lp_clock_report``) and the
+                                                            window of release 1.2's routed leads with   SRAM slack report (``make
+                                                            0.1 ns either side, -0.10 to 0.40 ns.       lp_sram_report``)
+R25   medium    A gate enable stuck at 1 over registers     No new gate lies over such registers. An    the mutant check on the
+                whose extra loads do no harm changes no     enable of an engine slot or a correlator    patched RTL; ``make
+                output, and the sign-off command's proof    slot held at 1 writes other channels'       lp_slot_gates``, which reads
+                ends undecided under its 20 s limit.        state into the slot, and the workload and   every new gate, with its bad
+                                                            tracking runs fail. Survivors of the        case ``make
+                                                            existing wake gate keep their own check     lp_slot_gates_bad``; ``make
+                                                            ``engine_gate`` and their pending row.      lp_engine_gate``
+====  ========  ==========================================  ==========================================  ==============================
+
+R25's finding that the bench catches a stuck new enable was shown on copies
+of the patched RTL with one engine's slot gate enable, or the correlator's
+sums gate enable, held at 1: the workload and tracking runs fail at the DAC
+sample check (run record "Runs 35 to 39", section 5).

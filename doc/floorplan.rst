@@ -455,3 +455,33 @@ sg13g2_buf_4 up, or adds one in front, where a lead lies outside its window,
 and takes a pin up past its own clock buffer where the lead is short
 (run 33: ``u_delay_ram0``'s read clock from 0.191 to 0.241 ns, the tracking
 code memory from 0.323 to 0.155 ns).
+
+10  Power recovery
+==================
+
+The power recovery ``maritime_cmb12_lp`` (specification, section 16)
+keeps the floorplan of section 8 exactly, as the speed grade does: outline,
+core, memory places and orientations, pin places, power grid and the feed
+points of the assumed chip grid. Its settings, flow/maritime_cmb12_lp.mk,
+include those of the derivative and set only the pin places of
+flow/maritime_cmb12_pins.tcl, the window in which the clock report judges
+the memory leads, and the closure ECO after routing. The own check
+``check_footprint`` compares its abstract and routed layout with release
+1.2's.
+
+The held slots add about 4,000 cells and 32,600 um2 to synthesis (run 36),
+mainly the four-way selects of the slots and the slot gates. The
+utilization after the clock tree rose from 52.85% to 54.01%, inside the
+51 to 55% that the die must keep. A second change that held the tracking
+and regeneration engines' state in slots too took it to 55.25% (run 37)
+and was not carried.
+
+The tree is built by the rules of release 1.2 (flow/cts.tcl with no memory
+aims): each memory clock pin is clocked early by its own insertion delay,
+and buffers are put in front of a pin that leads the main registers by more
+than 0.3 ns. Each new slot gate is a node of the main tree, with the 176
+flops of an engine slot or the 192 of a correlator slot below it. The clock
+report names every gate of the block with the insertion window of its
+registers, and judges each memory pin's lead over its earliest capture
+register in a window of -0.10 to 0.40 ns, release 1.2's routed leads of
+0.01 to 0.28 ns with 0.1 ns either side for the routes.

@@ -545,3 +545,108 @@ A chip that takes the speed grade in release 1.2's place must time its
 neighbours' paths at the new periods. The ports' budgets are unchanged in
 ns, so a neighbour that met them at 117.5 MHz meets them at 135 MHz only if
 its own logic fits the shorter period.
+
+The speed grade's margins are thin, and the table below gives them with
+what a chip-level change would do to them (run 34, slow corner, 5% OCV
+derate).
+
+================================  ==========  ====================================
+Margin                            Figure      Effect of a chip-level change
+================================  ==========  ====================================
+Setup, worst ``clk_main`` path    +0.083 ns   More setup uncertainty than 0.305
+                                              ns (0.222 ns given), or about 1.2%
+                                              more derate on its 7 ns of data and
+                                              clock path, fails it.
+Earliest SRAM clock pin           2.005 ns    With the 5% derate the pin reads
+                                              1.905 ns, 5 ps above the 1.9 ns
+                                              floor. A derate above 5.2%, or a
+                                              tree input slew that shortens the
+                                              insertion delay by more than 5 ps,
+                                              puts it below the floor.
+================================  ==========  ====================================
+
+The insertion delays are counted from the block's ``clk_main`` port, so a
+uniform shift of the chip's clock arrival at that port moves neither
+figure. It moves the ports' timing instead, since the neighbours' budgets
+are absolute (section 3). A chip that needs more margin takes release 1.2
+at 117.5 MHz, which keeps +1.074 ns of setup.
+
+11  Power recovery
+==================
+
+The power recovery (release 1.4) is the twelve-channel block of section 9
+with less power on the sustained workload, for a chip that takes it in
+release 1.2's place. It keeps the cell name ``maritime_cmb12``. ``make
+lp_handoff`` writes its views into build/lp/finish/, with the file names
+and targets of section 1 under the prefix ``lp_``, and ``make
+lp_handoff_check`` reads its SDC files alone as in section 1.
+
+The following are the same as in release 1.2: the ports and their layers
+and places, the die and core, the eight SRAMs with their places and pin
+ties, the supply straps and the assumed chip grid's feed points, the
+periods, port budgets, modes, resets, scan chains and host rules, and the
+function at the ports cycle for cycle, with exactly 2,052 samples of
+latency at 4 ``clk_main`` cycles a sample. ``make lp_check_footprint``
+compares the abstract and routed layout with release 1.2's. Only the inside
+of the channel engines and the correlator differs (specification, section
+16).
+
+The workload power by unit before and after is given in the table below,
+release 1.2 from its layout as run 34 rebuilt it and release 1.4 from run
+38, both from the sign-off's power check (run record "Runs 35 to 39").
+
+=====================  ===========  ===========  ========
+Unit                   Release 1.2  Release 1.4  Change
+=====================  ===========  ===========  ========
+channel engines (3)    27.30 mW     16.68 mW     -10.62
+correlator             11.02 mW     5.47 mW      -5.55
+tracking engine        14.70 mW     14.19 mW     -0.51
+regeneration engine    14.37 mW     14.33 mW     -0.05
+ring node              4.86 mW      4.73 mW      -0.13
+other units and ports  6.70 mW      7.71 mW      +1.01
+total                  78.95 mW     63.11 mW     -15.84
+=====================  ===========  ===========  ========
+
+The static drop on the assumed chip grid of section 7.1 is 0.16% in run 38.
+
+The clock windows of section 2 hold. Each engine has four new clock gates,
+one for each channel slot with its 176 flops, and the correlator four, one
+for each satellite's 192 flops of sums. Each is a node of the main tree,
+like the existing gates, and takes its unit's gate bypass (scan enable or
+reset) as its test enable, so every new gate is open in the shift mode and
+during reset. The project's clock report lists each of the block's 67 clock
+gates with the insertion window of its registers. The insertion delays of
+run 38's layout are given in the table below.
+
+==========================  ========  ==============  ==============
+Sinks                       Count     Slow (ns)       Fast (ns)
+==========================  ========  ==============  ==============
+clk_main registers          13,393    2.22 to 2.52    0.97 to 1.10
+clk_main SRAM clock pins    10        2.09 to 2.32    0.91 to 1.01
+engine slot flops           2,112     2.40 to 2.52    1.04 to 1.10
+correlator slot flops       768       2.33 to 2.41    1.02 to 1.05
+clk_half registers          403       2.22 to 2.28    0.94 to 0.99
+clk_qtr registers           199       2.66 to 2.68    1.16 to 1.17
+clk_ring registers          790       0.72 to 0.75    0.31 to 0.33
+==========================  ========  ==============  ==============
+
+The memory clock pins keep release 1.2's tree rule, and their leads over
+their earliest capture registers at the slow corner are -0.03 to 0.29 ns
+(release 1.2: 0.01 to 0.28 ns).
+
+The hand-off of each block is given in the table below.
+
+====================  ========  ==============================================
+Block                 Release   Views
+====================  ========  ==============================================
+``maritime_cmb``      1.1       build/eco/finish/, ``make eco_handoff``
+``maritime_cmb12``    1.4       build/lp/finish/, ``make lp_handoff``, at
+                                117.5 MHz in place of release 1.2
+``maritime_cmb12``    1.3       build/cmb135/finish/, ``make cmb135_handoff``,
+                                for a band that needs 135 MHz
+====================  ========  ==============================================
+
+Releases 1.1, 1.3 and 1.4 are released with their listed mutant miss and
+are not signed off. Release 1.0 stays the last signed-off release of
+``maritime_cmb``, and release 1.2 stays buildable at its digests for a chip
+that is already calibrated to it.

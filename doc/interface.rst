@@ -386,3 +386,13 @@ slot of four ``clk_main`` cycles lasts 29.630 ns, so DAC samples leave at
 33.75 Msps, and every time that the interface gives in ``clk_main`` cycles
 or slots is shorter in the same ratio. The ring runs at 20 MHz, as before.
 The port timing budgets in ns are those of section 1.
+
+8  Power recovery
+=================
+
+The power recovery of the twelve-channel block (release 1.4,
+specification, section 16) has the ports, frames, commands, ordering, host
+registers, status words and timing of section 6 without change, at release
+1.2's periods. A parameter apply takes effect in the same sample as in
+release 1.2, and every DAC sample, answer and status word is release 1.2's
+for the same inputs.

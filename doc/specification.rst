@@ -803,3 +803,45 @@ on a ``clk_qtr`` edge they reach that edge from before the reset. The speed
 grade's check counts only edges after the reset synchronizer releases. The
 testbench notes, section 8, give the case and the same weakness of
 releases 1.0 to 1.2.
+
+16  Power recovery
+==================
+
+Release 1.4 is ``maritime_cmb12`` with less power on the sustained
+workload, for a chip that takes it in release 1.2's place. It is the
+sign-off level ``maritime_cmb12_lp`` and keeps the cell name
+``maritime_cmb12``. Its ports, clocks and periods, modes, resets, memories,
+footprint and function at the ports are release 1.2's, cycle for cycle, so
+sections 2 to 12 and 14 hold for it as written. A sample takes four
+``clk_main`` cycles, and the latency from a replay sample to its DAC sample
+is exactly 2,052 samples, the figure to which a chip that used release 1.2
+is calibrated. It carries the speed grade's corrected clocking check of
+section 15.
+
+The workload's power must be at most 71.0 mW, 10% below release 1.2's 78.9
+mW, measured on the final netlist with extracted parasitics at the typical
+corner and 8.510 ns.
+
+Only state that rotated through every ``clk_main`` cycle is changed, as
+given in the table below. Every other register is release 1.2's.
+
+========================  ============================  ====================================
+Unit                      Release 1.2                   Release 1.4
+========================  ============================  ====================================
+channel engines           four-slot ring of channel     four held slots, slot *c* written in
+                          state, shifted every running  phase *c* + 1 through its own clock
+                          cycle                         gate; the head cycle and the code
+                                                        fetch read the slots by select
+correlator                four-satellite ring of        four held slots, the sums of
+                          early, prompt and late sums   satellite *s* written in phase *s* + 1
+                                                        through their own clock gate; the
+                                                        dump copies the slots
+========================  ============================  ====================================
+
+Slot *c* is written in the cycle in which the ring advanced and merged it
+before, so a staged apply is merged at the same edge as in release 1.2. A
+slot written in its channel's head cycle instead would take an apply that
+reaches the engines in phase 0 of epoch slot *c* + 1 into channels 0, 4 and 8
+one sample late. The new clock gates take their unit's gate bypass, scan
+enable or reset, as their test enable, so they are open in the shift mode
+and while reset is asserted, as every other gate of the block.
