@@ -134,9 +134,14 @@ satellite's sums likewise; each slot has its own gate with the unit's gate
 bypass as its test enable (R22). All twelve runs of the locked bench passed
 on the patched RTL in the simulator before synthesis.
 
-The flow ran through routing at 8 threads (``make lp_route``), and the
-sign-off command's power check ran on the routed layout before the closure
-ECO (``signoff run signoff/maritime_cmb12_lp.toml --only power``).
+The flow ran through routing at 8 threads (``make lp_route``). The change
+was judged after the clock tree by the project's placed power estimate
+(``make lp_power_estimate``), a gate-level run of the whole workload on the
+tree stage's netlist with the parasitics estimated from the placement,
+which reads 80.43 mW on release 1.2's tree stage, 1.9% above the sign-off's
+figure. Since routing took under a minute, the sign-off command's power
+check also ran on the routed layout before the closure ECO (``signoff run
+signoff/maritime_cmb12_lp.toml --only power``).
 
 ========================  =============  ===========  ================
 Figure                    Release 1.2    Attempt 1    Change
@@ -146,6 +151,7 @@ synthesis cell area       974,058 um2    1,006,650    +32,592 um2
 utilization after tree    52.85%         54.01%       +1.16 points
 setup, clk_main, tree     +1.099 ns      +0.719 ns    -0.380 ns
 setup, clk_main, routed   +1.102 ns      +0.946 ns    -0.156 ns
+power, placed estimate    80.43 mW       64.67 mW     -15.76 mW
 power, workload           78.949 mW      63.082 mW    -15.867 mW
 ========================  =============  ===========  ================
 
@@ -197,6 +203,8 @@ utilization after tree    54.01%       55.25%       +1.24 points
 tracking engine           14.189 mW    11.651 mW    -2.538 mW
 regeneration engine       14.325 mW    11.475 mW    -2.850 mW
 top (port registers)      3.295 mW     5.638 mW     +2.343 mW
+setup, clk_main, tree     +0.719 ns    +1.059 ns    +0.340 ns
+power, placed estimate    64.67 mW     62.37 mW     -2.30 mW
 power, workload           63.082 mW    60.887 mW    -2.195 mW
 ========================  ===========  ===========  ===========
 
@@ -205,6 +213,12 @@ took back 2.3 mW. The utilization after the tree is 55.25%, above the 55%
 ceiling of the die, which the power recovery must keep. Attempt 2 was not
 carried. Attempt 1 already meets the goal with 7.9 mW to spare, so no third
 attempt was made.
+
+The plan's second and third measures were not taken either. The candidates
+for gating by their load condition (section 1) take 6.3 mW together, and
+each gate over registers whose extra loads do no harm would add a mutant
+survivor that the bench cannot catch (R25). Leakage is 0.02 mW, so cell
+sizing would save switching power on a few nets only.
 
 5  Closure and sign-off of the level (run 38)
 ==============================================
