@@ -142,7 +142,7 @@ fi
 echo "steps:"
 passed=0 failed=0 missing=0
 for name in cmb12_source "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
-            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}"; do
+            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
     sed 's/^/  /' "$CI_OUT/$name.verdict"
     if grep -q " pass " "$CI_OUT/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
