@@ -306,3 +306,53 @@ The memory leads over the earliest capture register at the slow corner are
 slack at an SRAM pin is +0.946 ns (release 1.2: +1.129 ns), on engine 0's
 code memory, whose lead went from 0.008 to -0.030 ns. The least hold at an
 SRAM input at the fast corner is +0.216 ns (release 1.2: +0.165 ns).
+
+6  Whole sign-off of the five levels (run 39)
+=============================================
+
+Run 39 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS= CMB12_SIGNOFF_FLAGS= CMB135_SIGNOFF_FLAGS=
+LP_SIGNOFF_FLAGS= RUN=39`` from a clean checkout of commit beeafc7 with an
+empty build folder. It built the five layouts at 8 threads and then signed
+the levels off two at a time at 7 threads each, release 1.4 and release
+1.0 first, in 184 minutes. The layouts were rebuilt at their
+recorded digests, as given in the table below.
+
+============  ==================  ===================  ============================
+Release       Routed DEF          Synthesized netlist  Recorded in
+============  ==================  ===================  ============================
+1.0           c2382869...         9719c53a...          run 14
+1.1 (ECO)     03bd1b6d...         -                    run 16
+1.2           0401924f...         017e0bc7...          run 22
+1.3           6bb4dd33...         e4d0903a...          run 33
+1.4           c3162a0b...         3bf00dcb...          run 38
+============  ==================  ===================  ============================
+
+The verdicts are given in the table below. The record check compared the
+main figures of every level with runs/signoff.csv and passed on each.
+
+========  ==================  ===================================================  ==============
+Release   Level               Verdict                                              Own checks
+========  ==================  ===================================================  ==============
+1.0       maritime_cmb        SIGNOFF PASS under the release bars, 30 passed       12 of 12
+1.1       maritime_cmb-eco    SIGNOFF OPEN, 30 passed, open: mutants               16 of 16
+1.2       maritime_cmb12      SIGNOFF OPEN, 29 passed, open: mutants               20 of 20
+1.3       maritime_cmb12_135  SIGNOFF OPEN, 29 passed, open: mutants               24 of 24
+1.4       maritime_cmb12_lp   SIGNOFF OPEN, 29 passed, open: mutants               28 of 28
+========  ==================  ===================================================  ==============
+
+The own checks count the bad cases, each of which failed as it must. The
+open mutant check of each level is listed in signoff/pending with a reason
+that starts with ``tool:``. A clean checkout of commit 0ba8ff8 ran
+``.ci/run`` with an empty home folder in 16 min 47 s beside the sign-off's
+first levels: 39 steps passed, the power recovery's seven among them.
+
+7  Not checked
+==============
+
+The placed power estimate runs the workload in four states from X, where
+the sign-off runs it in two, and counts no glitch power, as the sign-off
+does not. The copies with a slot gate enable held at 1 were run by hand and
+are no make target. The apply probe runs the engines alone, not the block,
+and its reference for epochs cut during the copy is release 1.2's engine,
+since the model does not cover that case.

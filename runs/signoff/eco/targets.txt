@@ -1,7 +1,7 @@
 target                   exit  last line
 scan_shift                  0  SCAN PASS: 8 chains, 5107 shifts at 40.0 ns
 reset_state                 0  RESET STATE PASS: 2200 slots after reset
-clock_report                0  clock_report: PASS (slow 16 passed, 0 failed; fast 11 passed, 0 failed)
+clock_report                0  clock_report: PASS (slow 61 passed, 0 failed; fast 11 passed, 0 failed)
 crossing_report             0  30 passed, 0 failed
 check_floorplan_routed      0  15 passed, 0 failed
 handoff_check               0  21 passed, 0 failed
