@@ -582,6 +582,14 @@ An epoch mark that comes while the copy still runs, which needs an epoch of
 NCH slots or fewer, swaps nothing. The commit stays armed and the copy
 starts again from slot 0 of the new epoch.
 
+A flagged synthetic slot whose copy was the last before an early epoch mark
+still applies in the second slot after its copy. The slot count carries on
+across the mark, and idle cycles between the copy and the first slot of the
+new epoch are not counted, so the words take effect in epoch slot 1 of the
+new epoch. All four channels of an engine follow this rule from release
+1.5. In releases 1.0 to 1.4 channel 3 of each engine (slots 3, 7 and 11)
+takes them one slot earlier, in epoch slot 0.
+
 9.4  Code memory access
 -----------------------
 
@@ -845,3 +853,29 @@ reaches the engines in phase 0 of epoch slot *c* + 1 into channels 0, 4 and 8
 one sample late. The new clock gates take their unit's gate bypass, scan
 enable or reset, as their test enable, so they are open in the shift mode
 and while reset is asserted, as every other gate of the block.
+
+17  Spare cells and the channel 3 apply fix
+==========================================
+
+Release 1.5 is ``maritime_cmb12`` with spare cells in its layout and the
+commit rule of section 9.3 made to hold for channel 3. It is signed off in
+two levels. The base ``maritime_cmb12_sp`` is release 1.4's RTL and
+function, cycle for cycle, in release 1.2's footprint, laid out with 50
+spare cell clusters. Release 1.5 itself, ``maritime_cmb12_sp-eco``, is the
+fix made on that base's layout by metal alone.
+
+The ports, clocks and periods, modes, resets, memories, footprint, latency
+of exactly 2,052 samples and the power goal of at most 71.0 mW are release
+1.4's. The function at the ports differs from release 1.4 only where an
+epoch mark ends the commit copy right after a flagged slot of channel 3.
+
+Each channel engine gains one register. An apply that reaches an engine in
+an idle cycle, when the sequencer has stopped at the early mark, sets it,
+and it is cleared in the first running cycle. While it is set the staged
+words are not merged, so channel 3 merges them one slot later than it
+would, in epoch slot 1 of the new epoch, as channels 0 to 2 do. An apply
+that reaches the engine while it runs is merged as before.
+
+The layout of the spares is given in the floorplan (section 11) and their
+use in the integration notes (section 12).
+

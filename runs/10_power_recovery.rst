@@ -254,7 +254,7 @@ setup, slow corner with 5% OCV         0 ns at 8.510 ns    +0.908 ns
 hold, every mode and corner            0 ns                +0.071 ns
 power, workload                        at most 71.0 mW     63.107 mW
 throughput, latency, spread            4.0, 2,052, 0       4.0, 2,052, 0
-cells, sign-off count                  at most 62,000      42,863
+cells, synthesis (synth_cells)         at most 62,000      44,776
 cells, placed                          -                   59,232
 utilization                            51 to 55%           54.26%
 static IR drop                         2.5%                0.16%

@@ -61,7 +61,7 @@ def read_case(folder, fields):
     return name, result, first, None
 
 
-def judge(result, first):
+def judge(result, first, known_early):
     """Reasons a case fails, empty if it passes."""
     reasons = []
     count = {key: int(result[key]) for key in (
@@ -69,7 +69,7 @@ def judge(result, first):
         "test_model", "test_release", "release_model", "stopped")}
     flagged = SYNTH_SLOTS if result["slot"] == "all" else 1
     stopped = 0 if result["start"] == "running" else ENGINES
-    model_case = result["cut"] != "apply"
+    cut_copy = result["cut"] == "apply"
 
     # stimulus
     if count["sent"] != count["wanted"] or count["wanted"] != flagged:
@@ -80,18 +80,24 @@ def judge(result, first):
         reasons.append("not run: no sample compared")
     if count["late_seen"] == 0 or count["early_seen"] == 0:
         reasons.append("not run: the case cannot tell a shifted apply from an on-time one")
-    if count["before_release"] or (model_case and count["release_model"]):
+    if count["before_release"] or (not cut_copy and count["release_model"]):
         reasons.append("release 1.2 differs from the model, so the stimulus is outside the model")
 
-    # engine under test
+    # engine under test against the model, and a listed early apply
     if count["before_test"]:
         reasons.append("the engine under test differs from the model before the probe's commit; first at %s"
                        % first.get("the model", "?"))
-    elif model_case and count["test_model"]:
+    elif result["case"] in known_early:
+        if result["test_fit"] != "early":
+            reasons.append("the engine under test does not apply exactly one slot early, as listed")
+    elif count["test_model"]:
         shift = {"late": "applies one slot late", "early": "applies one slot early"}.get(
             result["test_fit"], "differs from the model")
         reasons.append("the engine under test %s; first at %s" % (shift, first.get("the model", "?")))
-    if count["test_release"] and not (model_case and count["test_model"]) and not count["before_test"]:
+
+    # release 1.2 is a second reference where it follows the model
+    if count["test_release"] and not count["release_model"] and not count["before_test"] \
+            and result["case"] not in known_early:
         reasons.append("the engine under test differs from release 1.2; first at %s"
                        % first.get("release 1.2", "?"))
     return reasons
@@ -101,7 +107,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--cases", required=True)
+    parser.add_argument("--known-early", help="cases in which the engine under test must apply one slot early")
     args = parser.parse_args()
+
+    known_early = set()
+    if args.known_early:
+        try:
+            with open(args.known_early) as known_file:
+                known_early = {line.split("#")[0].strip() for line in known_file} - {""}
+        except OSError as error:
+            sys.exit("apply_probe: %s" % error)
+        if not known_early:
+            print("apply_probe: the list %s of early applies is empty" % args.known_early)
+            print("PROBE FAIL")
+            sys.exit(1)
 
     try:
         with open(args.cases) as cases_file:
@@ -127,17 +146,17 @@ def main():
             rows.append((name, where, load, start, cut if cut == "none" else cut + idle,
                          "-", "-", "-", "-", "-", "-", "FAIL"))
             continue
-        reasons = judge(result, first)
+        reasons = judge(result, first, known_early)
         failures.extend((name, reason) for reason in reasons)
         model_text = "%s %s" % (int(result["before_test"]) + int(result["test_model"]),
                                 FIT_TEXT[result["test_fit"]])
         release_text = "%s %s" % (result["release_model"], FIT_TEXT[result["release_fit"]])
-        if cut == "apply":
-            model_text += " (shown)"
+        if name in known_early:
+            model_text += " (listed)"
+        if int(result["release_model"]):
             release_text += " (shown)"
-            if int(result["release_model"]):
-                notes.append("%s: release 1.2 applies %s against the model's epoch slot c + 2"
-                             % (name, FIT_TEXT[result["release_fit"]]))
+            notes.append("%s: release 1.2 applies %s against the model's epoch slot c + 2"
+                         % (name, FIT_TEXT[result["release_fit"]]))
         rows.append((name, where, load, start, cut if cut == "none" else cut + idle, result["apply"],
                      result["stopped"], result["samples"], model_text, result["test_release"], release_text,
                      "FAIL" if reasons else "pass"))
@@ -150,6 +169,8 @@ def main():
         print("apply_probe: %s" % note)
     for name, reason in failures:
         print("FAIL  %s  %s" % (name, reason))
+    missing = known_early - {row[0] for row in rows}
+    failures.extend((name, "not run: a listed case is not in the case list") for name in sorted(missing))
     failed = len({name for name, _ in failures})
     print("apply_probe: %d cases, %d failed" % (len(rows), failed))
     if failures:

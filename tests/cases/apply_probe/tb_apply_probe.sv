@@ -9,10 +9,9 @@
 // reference.
 //
 // The model applies a flagged slot c in slot c + 2 of the commit's epoch and
-// knows no epoch mark that cuts the copy. Where a mark ends the epoch right
-// after slot c, so that the apply reaches the engines in an idle cycle,
-// release 1.2's engine is the reference and the model's comparison is only
-// shown.
+// knows no epoch mark that cuts the copy, so its slots count on across the
+// mark. It is the reference in every case. Release 1.2's engine is a second
+// reference wherever it follows the model.
 
 `timescale 1ns / 1ps
 
