@@ -24,7 +24,7 @@ MAIN_PERIOD  := $(shell sed -n 's/^set main_period  *\([0-9.]*\) *$$/\1/p' $(PER
 
 HASH = python3 scripts/content_hash.py
 
-.PHONY: all synth floorplan pdn place scan_stitch cts route finish gds views handoff \
+.PHONY: all synth floorplan pdn place spares scan_stitch cts route finish gds views handoff \
         counts picture equiv ci signoff \
         check_flow check_flow_bad check_floorplan check_floorplan_bad check_floorplan_routed \
         scan_shift scan_shift_bad reset_state reset_state_bad clock_report clock_report_bad \
@@ -47,6 +47,7 @@ export SCAN_FLOPS SCAN_FROM SCAN_TO SCAN_ENABLE_PORT SCAN_OUT_PORT
 export RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH CORE_M5_PITCH
 export MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
 export PLACE_DENSITY PLACE_SEED NORTH_ENGINES MEMORY_AIMS MEMORY_LEADS ROUTE_SETUP_MARGIN PIN_PLACES
+export SPARE_GRID
 
 SYNTH_SETTINGS     = DESIGN_TOP SYNTH_DONT_USE RESET_PORTS
 FLOORPLAN_SETTINGS = DESIGN_TOP SITE DONT_USE_CELLS CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
@@ -57,6 +58,7 @@ PDN_SETTINGS       = RAIL_WIDTH TM1_WIDTH TM1_PITCH TM1_OFFSET CORE_M5_WIDTH COR
                      MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_INSET
 PLACE_SETTINGS     = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      PLACE_DENSITY PLACE_SEED
+SPARE_SETTINGS     = $(PLACE_SETTINGS) MACRO_HALO SPARE_GRID
 TREE_SETTINGS      = $(PLACE_SETTINGS) MEMORY_AIMS ROUTE_SETUP_MARGIN
 ECO_STAGE_SETTINGS = $(TREE_SETTINGS) MEMORY_LEADS
 
@@ -132,17 +134,69 @@ VIEW_CORNERS    = slow fast
 export SHIFT_SDC_FILE RCX_RULES
 MODE_SCRIPTS = flow/modes.tcl flow/layout_report.tcl $(SHIFT_SDC_FILE)
 
-$(eval $(call stage_rule,scan_stitch,$(BUILD)/place/$(DESIGN_TOP).odb,flow/report.tcl,PLACE_SETTINGS))
+# A level with spare cells creates them between placement and stitching.
+STITCH_FROM ?= place
+$(eval $(call stage_rule,spares,$(BUILD)/place/$(DESIGN_TOP).odb,flow/report.tcl,SPARE_SETTINGS))
+$(eval $(call stage_rule,scan_stitch,$(BUILD)/$(STITCH_FROM)/$(DESIGN_TOP).odb,flow/report.tcl,PLACE_SETTINGS))
 $(eval $(call stage_rule,cts,$(BUILD)/scan_stitch/$(DESIGN_TOP).odb,flow/report.tcl $(MODE_SCRIPTS),TREE_SETTINGS))
 $(eval $(call stage_rule,route,$(BUILD)/cts/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),TREE_SETTINGS))
 $(eval $(call stage_rule,route_eco,$(BUILD)/route/$(DESIGN_TOP).odb,$(MODE_SCRIPTS) $(RCX_RULES),ECO_STAGE_SETTINGS))
 $(eval $(call stage_rule,finish,$(BUILD)/$(FINISH_FROM)/$(DESIGN_TOP).odb,$(RCX_RULES),TREE_SETTINGS))
 
 $(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/place/$(DESIGN_TOP).def
+$(BUILD)/spares/$(DESIGN_TOP).odb: $(BUILD)/spares/$(DESIGN_TOP).def
 $(BUILD)/scan_stitch/$(DESIGN_TOP).odb: $(BUILD)/scan_stitch/$(DESIGN_TOP).def
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/cts/$(DESIGN_TOP).def
 $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/$(DESIGN_TOP).def
 $(BUILD)/route_eco/$(DESIGN_TOP).odb: $(BUILD)/route_eco/$(DESIGN_TOP).def
+
+# A metal-only ECO on spare cells: spares rewired on a base's routed
+# database (SPARE_ECO_BASE), the changed nets routed alone in a session from
+# the patched DEF, their wiring spliced into it, and the result read back
+# and timed.
+SPARE_ECO_DIR     = $(BUILD)/spare_eco
+SPARE_ECO_SCRIPTS = flow/spare_eco.tcl flow/spare_eco_route.tcl flow/spare_eco_check.tcl scripts/splice_routes.py
+
+$(SPARE_ECO_DIR)/inputs.sha256: FORCE $(SPARE_ECO_BASE)
+	@test -n "$(SPARE_ECO_BASE)" || (echo "spare_eco: no base database (SPARE_ECO_BASE)"; exit 1)
+	@mkdir -p $(SPARE_ECO_DIR)
+	@$(HASH) $@ $(SPARE_ECO_SCRIPTS) $(LAYOUT_SCRIPTS) $(MODE_SCRIPTS) $(LIBRARY_VIEWS) $(RCX_RULES) \
+	  $(SPARE_ECO_BASE) -- $(call settings_of,$(PLACE_SETTINGS))
+
+# A spare pin that the base's wiring shuts in has no access point for the
+# router. Such a spare is passed over and the spares are chosen again, at
+# most SPARE_ECO_TRIES times; passed_over.txt lists them.
+SPARE_ECO_TRIES = 6
+
+$(SPARE_ECO_DIR)/$(DESIGN_TOP).def: $(SPARE_ECO_DIR)/inputs.sha256
+	@echo "spare eco: $(SPARE_ECO_DIR)/log.txt"
+	@rm -f $(SPARE_ECO_DIR)/$(DESIGN_TOP).odb $@ $(SPARE_ECO_DIR)/route_try*.txt
+	@: > $(SPARE_ECO_DIR)/passed_over.txt
+	@( try=1; while :; do \
+	    echo "spare eco: try $$try"; \
+	    SPARE_ECO_EXCLUDE=$(SPARE_ECO_DIR)/passed_over.txt STAGE_IN_DB=$(SPARE_ECO_BASE) \
+	      STAGE_OUT=$(SPARE_ECO_DIR) $(PNR_RUN) flow/spare_eco.tcl || exit 1; \
+	    route_log=$(SPARE_ECO_DIR)/route_try$$try.txt; \
+	    if ECO_DEF=$(SPARE_ECO_DIR)/$(DESIGN_TOP)_patched.def ECO_NETS=$(SPARE_ECO_DIR)/changed_nets.txt \
+	        STAGE_IN_DB= STAGE_OUT=$(SPARE_ECO_DIR) $(PNR_RUN) flow/spare_eco_route.tcl > $$route_log 2>&1; then \
+	      cat $$route_log; break; \
+	    fi; \
+	    cat $$route_log; \
+	    shut=$$(sed -n 's/^\[ERROR DRT-0073\] No access point for \(spare_[^/ ]*\)\/.*/\1/p' $$route_log | sort -u); \
+	    if [ -z "$$shut" ] || [ $$try -ge $(SPARE_ECO_TRIES) ]; then exit 1; fi; \
+	    echo "spare eco: passing over $$shut"; echo "$$shut" >> $(SPARE_ECO_DIR)/passed_over.txt; \
+	    try=$$((try + 1)); \
+	  done && \
+	  python3 scripts/splice_routes.py --into $(SPARE_ECO_DIR)/$(DESIGN_TOP)_patched.def \
+	    --routes $(SPARE_ECO_DIR)/$(DESIGN_TOP)_routes.def --nets $(SPARE_ECO_DIR)/changed_nets.txt \
+	    --out $(SPARE_ECO_DIR)/$(DESIGN_TOP)_spliced.def && \
+	  ECO_DEF=$(SPARE_ECO_DIR)/$(DESIGN_TOP)_spliced.def STAGE_IN_DB= STAGE_OUT=$(SPARE_ECO_DIR) \
+	    $(PNR_RUN) flow/spare_eco_check.tcl ) > $(SPARE_ECO_DIR)/log.txt 2>&1 || \
+	  (tail -30 $(SPARE_ECO_DIR)/log.txt; exit 1)
+
+$(SPARE_ECO_DIR)/$(DESIGN_TOP).odb: $(SPARE_ECO_DIR)/$(DESIGN_TOP).def
+
+spare_eco: $(SPARE_ECO_DIR)/$(DESIGN_TOP).def
 
 # Hand-off constraints, one session for each mode. The func session also
 # writes the constraints of the timing views.
@@ -260,6 +314,73 @@ ROUTED_DEF = $(BUILD)/finish/$(DESIGN_TOP).def
 picture_routed: $(ROUTED_DEF)
 	DEF_FILE=$(ROUTED_DEF) IMAGE=$(PICTURE_DIR)/route.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
 	  > $(BUILD)/finish/picture_log.txt 2>&1 || (tail -20 $(BUILD)/finish/picture_log.txt; exit 1)
+
+# Marked pictures of the routed layout: the spare clusters of the spare base
+# (make sp_spare_picture), and an ECO's changed nets and used spares, whole
+# and around the change (make spe_eco_nets_picture). Each marked picture
+# shows exactly its area, the die read from the layout or the detail area.
+# A listed cluster, net or spare that the layout lacks fails the target, and
+# so does a cluster whose table point lies outside its cells. The targets
+# build no stage. The cluster table is the spare report's.
+.PHONY: spare_picture eco_nets_picture
+
+MARK_WORK      ?= $(BUILD)/pictures
+MARK_LOG        = $(MARK_WORK)/log.txt
+MARK_DIM       ?= 0.5
+ECO_NET_LIST   ?= $(BUILD)/spare_eco/changed_nets.txt
+ECO_SPARE_LIST ?= $(BUILD)/spare_eco/used_spares.txt
+ECO_LIST_DB    ?= $(BUILD)/spare_eco/$(DESIGN_TOP).odb
+FINISH_DIGEST   = $(BUILD)/finish/inputs.sha256
+# Further nets to draw, by DEF name
+ECO_EXTRA_NETS ?=
+ECO_NETS_AREA  ?= 1380 890 1890 1320
+
+# die_area_of layout
+die_area_of = awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { if (units) \
+  printf "%.3f %.3f %.3f %.3f", $$3 / units, $$4 / units, $$7 / units, $$8 / units; exit }' $(1)
+
+# inputs_present target, files
+inputs_present = for input in $(2); do \
+  test -f $$input || { echo "$(1): no $$input"; exit 1; }; done
+
+# The ECO's lists come with its database, and the layout must be finished
+# from that database, whose SHA-256 the finish's input digest holds. Dates
+# do not tell: a stage run again to the same database leaves the finish as
+# it was.
+# finished_from target, database
+finished_from = digest=$$(sha256sum < $(2) | cut -d ' ' -f 1) && \
+  grep -q "^$$digest  $(2)$$" $(FINISH_DIGEST) || \
+  { echo "$(1): $(ROUTED_DEF) is not finished from $(2)"; exit 1; }
+
+# The picture is made and marked in MARK_WORK, so that a refused mark leaves
+# no unmarked picture in PICTURE_DIR.
+# marked_picture_run image, width, area, marks
+marked_picture_run = rm -f $(MARK_WORK)/$(1) && \
+  { DEF_FILE=$(ROUTED_DEF) IMAGE=$(MARK_WORK)/$(1) IMAGE_WIDTH=$(2) IMAGE_AREA="$(3)" \
+    $(PICTURE_RUN) flow/picture.tcl >> $(MARK_LOG) 2>&1 || { tail -20 $(MARK_LOG); exit 1; }; } && \
+  $(PYTHON_EXE) scripts/mark_layout.py --image $(MARK_WORK)/$(1) --area $(3) --def $(ROUTED_DEF) \
+    --lef $(CELL_LEF) $(MACRO_LEFS) --dim $(MARK_DIM) $(4) && \
+  mv $(MARK_WORK)/$(1) $(PICTURE_DIR)/$(1)
+
+spare_picture:
+	@$(call inputs_present,$@,$(ROUTED_DEF) $(SPARE_CLUSTERS))
+	@mkdir -p $(MARK_WORK) $(PICTURE_DIR) && rm -f $(MARK_LOG)
+	@DEF_FILE=$(ROUTED_DEF) IMAGE=$(PICTURE_DIR)/route.png IMAGE_WIDTH=800 $(PICTURE_RUN) flow/picture.tcl \
+	  >> $(MARK_LOG) 2>&1 || { tail -20 $(MARK_LOG); exit 1; }
+	@area=$$($(call die_area_of,$(ROUTED_DEF))); \
+	test -n "$$area" || { echo "$@: no DIEAREA in $(ROUTED_DEF)"; exit 1; }; \
+	$(call marked_picture_run,spares.png,1600,$$area,--clusters $(SPARE_CLUSTERS))
+
+ECO_NET_MARKS = --nets $(ECO_NET_LIST) $(foreach net,$(ECO_EXTRA_NETS),--net '$(net)') --spares $(ECO_SPARE_LIST)
+
+eco_nets_picture:
+	@$(call inputs_present,$@,$(ROUTED_DEF) $(FINISH_DIGEST) $(ECO_LIST_DB) $(ECO_NET_LIST) $(ECO_SPARE_LIST))
+	@$(call finished_from,$@,$(ECO_LIST_DB))
+	@mkdir -p $(MARK_WORK) $(PICTURE_DIR) && rm -f $(MARK_LOG)
+	@area=$$($(call die_area_of,$(ROUTED_DEF))); \
+	test -n "$$area" || { echo "$@: no DIEAREA in $(ROUTED_DEF)"; exit 1; }; \
+	$(call marked_picture_run,eco_nets.png,800,$$area,$(ECO_NET_MARKS)) && \
+	$(call marked_picture_run,eco_detail.png,1600,$(ECO_NETS_AREA),$(ECO_NET_MARKS))
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -1127,6 +1248,211 @@ lp_%: $(LP_DESIGN)
 	@$(LP_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# Release 1.5 base: the spare cell layout maritime_cmb12_sp
+# ----------------------------------------------------------------------------
+
+# Release 1.4's RTL and bench in a copy of their own, laid out with spare
+# clusters. Every target of this Makefile runs on it as sp_TARGET.
+SP_LEVEL        = maritime_cmb12_sp
+SP_DIR          = $(BUILD)/sp
+SP_SOURCE       = $(SP_DIR)/source
+SP_DESIGN       = $(SP_DIR)/design.json
+SP_SETTINGS     = flow/maritime_cmb12_sp.mk
+SP_RTL          = $(subst $(CMB12_SOURCE)/,$(SP_SOURCE)/,$(CMB12_RTL))
+SP_MAKE         = $(MAKE) --no-print-directory SETTINGS=$(SP_SETTINGS) BUILD=$(SP_DIR) \
+                  RTL_FILES="$(SP_RTL)" TB_DIR=$(SP_SOURCE)/tb \
+                  GATE_SOURCE=$(SP_SOURCE) GATE_DESIGN=$(SP_DESIGN) GATE_DIR=$(SP_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/sp PICTURE_DIR=runs/sp \
+                  ENGINE_GATE_CASE=$(LP_CASES)/engine_gate_stuck.patch \
+                  CROSSING_BESIDE=runs/reports/cmb12/crossing_report.txt
+
+.PHONY: sp_source
+
+$(SP_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(SP_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
+	  $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(SP_SETTINGS) scripts/eco_design.py
+
+$(SP_DESIGN): $(SP_SOURCE)/inputs.sha256
+	@test -n "$(ECO_PATCHES)" -a -n "$(CMB12_PATCHES)" -a -n "$(LP_PATCHES)" || (echo "sp: no patches"; exit 1)
+	@rm -rf $(SP_SOURCE)/rtl $(SP_SOURCE)/tb $(SP_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(SP_SOURCE)/
+	@for patch in $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_ASSERTION_PATCH) $(LP_PATCHES); do \
+	  echo "sp: $$patch"; patch -p1 -s -d $(SP_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(SP_SOURCE)/design.json $(SP_SOURCE) --top $(CMB12_TOP) \
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) \
+	  --flow-config $(SP_SETTINGS) --flow-sdc constraints/func.sdc > $@.tmp && mv $@.tmp $@
+
+sp_source: $(SP_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Spare cell report
+# ----------------------------------------------------------------------------
+
+# The spare clusters of a level's routed layout: their points, contents and
+# flop clocks at both corners, the reach of the grid, the spares that an ECO
+# has used and each fix site's use against its budget, written to
+# REPORTS_DIR under a line that names the commit: make sp_spare_report. A
+# level whose ECO may use spares sets SPARE_ALLOW_USED, and one without a
+# spares stage of its own points SPARE_CLUSTERS at its base's table:
+#   make spe_spare_report SPARE_ALLOW_USED=1 SPARE_CLUSTERS=build/sp/spares/spare_clusters.txt
+# The targets build no stage.
+.PHONY: spare_report spare_report_bad
+
+SPARE_WORK       ?= build/sp_report_work/$(notdir $(BUILD))
+SPARE_DEF        ?= $(ROUTED_DEF)
+SPARE_SPEF       ?= $(ROUTED_SPEF)
+SPARE_CLUSTERS   ?= $(BUILD)/spares/spare_clusters.txt
+SPARE_ALLOW_USED ?=
+SPARE_CASE_DIR    = tests/cases/sp
+SPARE_CASES       = $(sort $(wildcard $(SPARE_CASE_DIR)/spare_*.case))
+
+# spare_clocks_run corner
+spare_clocks_run = rm -f $(SPARE_WORK)/clocks_$(1).txt; \
+  SPARE_CORNER=$(1) SPARE_OUT=$(SPARE_WORK)/clocks_$(1).txt SPARE_DEF=$(SPARE_DEF) \
+  SPARE_SPEF=$(SPARE_SPEF) SPARE_SDC=$(SDC_FILE) \
+  $(PNR_RUN) scripts/spare_clocks.tcl > $(SPARE_WORK)/clocks_$(1)_log.txt 2>&1
+
+# spare_report_run layout, report
+spare_report_run = python3 scripts/spare_report.py --def $(1) --clusters $(SPARE_CLUSTERS) \
+  --grid '$(SPARE_GRID)' --lef $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_CELL_LIB) --wire-rc $(RC_FILE) \
+  --clock-table slow $(SPARE_WORK)/clocks_slow.txt --clock-table fast $(SPARE_WORK)/clocks_fast.txt \
+  $(if $(SPARE_ALLOW_USED),--allow-used) --out $(2)
+
+# One timing session for each corner. A corner whose session fails leaves
+# no table, which the report refuses.
+spare_report:
+	@test -n "$(SPARE_GRID)" || { echo "spare_report: the level has no spare grid (SPARE_GRID)"; exit 1; }
+	@mkdir -p $(SPARE_WORK) $(REPORTS_DIR)
+	@commit=$$(git rev-parse --short HEAD) || exit 1; \
+	git diff --quiet HEAD -- || commit="$$commit with uncommitted changes"; \
+	start=$$(date +%s); status=0; \
+	for corner in slow fast; do \
+	  $(call spare_clocks_run,$${corner}) || { tail -5 $(SPARE_WORK)/clocks_$${corner}_log.txt; \
+	    echo "spare_report: no $$corner clock table: $(SPARE_WORK)/clocks_$${corner}_log.txt"; status=1; }; \
+	done; \
+	rm -f $(SPARE_WORK)/spare_report.txt; \
+	$(call spare_report_run,$(SPARE_DEF),$(SPARE_WORK)/spare_report.txt) || status=1; \
+	if [ -s $(SPARE_WORK)/spare_report.txt ]; then \
+	  { echo "Generated by make spare_report$(if $(RUN), run $(RUN)) at level $(LEVEL), build $(BUILD)" \
+	      "(scripts/spare_report.py and scripts/spare_clocks.tcl), commit $$commit"; \
+	    echo; cat $(SPARE_WORK)/spare_report.txt; } > $(REPORTS_DIR)/spare_report.txt; \
+	  echo "spare_report: $(REPORTS_DIR)/spare_report.txt, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "spare_report: no report"; status=1; \
+	fi; \
+	exit $$status
+
+# Each case is one change of the routed DEF, which spare_case.py writes to a
+# copy, and names the check that must refuse it in a line '# expect:'. A
+# case that changes one level's own nets names its build folder in a line
+# '# build:' and runs there only; a case that expects used_spares runs only
+# where no spare is allowed, as the check cannot fail elsewhere. The cases
+# share the layout's clock tables, which are timed again only if the layout
+# is newer.
+spare_report_bad:
+	@test -n "$(SPARE_GRID)" || { echo "spare_report_bad: the level has no spare grid (SPARE_GRID)"; exit 1; }
+	@test -n "$(SPARE_CASES)" || { echo "no spare report cases in $(SPARE_CASE_DIR)"; exit 1; }
+	@mkdir -p $(SPARE_WORK)/bad
+	@for corner in slow fast; do \
+	  table=$(SPARE_WORK)/clocks_$$corner.txt; \
+	  if [ -s $$table ] && [ $$table -nt $(SPARE_DEF) ] && [ $$table -nt $(SPARE_SPEF) ]; then continue; fi; \
+	  $(call spare_clocks_run,$${corner}) || { tail -5 $(SPARE_WORK)/clocks_$${corner}_log.txt; \
+	    echo "spare_report_bad: no $$corner clock table: $(SPARE_WORK)/clocks_$${corner}_log.txt"; exit 1; }; \
+	done
+	@ran=0; for bad in $(SPARE_CASES); do \
+	  check=$$(sed -n 's/^# expect: *//p' $$bad); \
+	  build=$$(sed -n 's/^# build: *//p' $$bad); \
+	  if [ -n "$$build" ] && [ "$$build" != "$(notdir $(BUILD))" ]; then \
+	    echo "spare_report_bad: $$bad is for build $$build, not run"; continue; \
+	  fi; \
+	  if [ "$$check" = used_spares ] && [ -n "$(SPARE_ALLOW_USED)" ]; then \
+	    echo "spare_report_bad: $$bad not run, the level allows used spares"; continue; \
+	  fi; \
+	  ran=$$((ran + 1)); \
+	  copy=$(SPARE_WORK)/bad/$$(basename $$bad .case); \
+	  rm -f $$copy.txt; \
+	  python3 $(SPARE_CASE_DIR)/spare_case.py $$bad $(SPARE_DEF) $$copy.def > $$copy.log 2>&1 || \
+	    { cat $$copy.log; echo "spare_report_bad: $$bad could not be made"; exit 1; }; \
+	  if $(call spare_report_run,$$copy.def,$$copy.txt) >> $$copy.log 2>&1; then \
+	    echo "spare_report passed $$bad"; exit 1; \
+	  elif [ -z "$$check" ] || ! grep -q "^FAIL  $$check " $$copy.txt 2>/dev/null; then \
+	    echo "spare_report did not refuse $$bad on '$$check': $$copy.txt"; exit 1; \
+	  fi; \
+	  grep "^FAIL  $$check " $$copy.txt; \
+	  echo "spare_report refused $$bad on $$check, as it must"; \
+	  rm -f $$copy.def; \
+	done; \
+	[ $$ran -gt 0 ] || { echo "spare_report_bad: no case for build $(notdir $(BUILD))"; exit 1; }; \
+	echo "spare_report_bad: $$ran cases refused"
+
+# The same report on the stitched layout, before the clock tree, with ideal
+# clocks and no parasitics, for continuous integration.
+SPARE_PLACED_DIR  = $(BUILD)/spare_placed
+SPARE_PLACED_VARS = SPARE_DEF=$(BUILD)/scan_stitch/$(DESIGN_TOP).def SPARE_SPEF=none \
+                    SPARE_WORK=$(SPARE_PLACED_DIR) REPORTS_DIR=$(SPARE_PLACED_DIR)/report
+
+.PHONY: spare_report_placed spare_report_placed_bad
+
+spare_report_placed spare_report_placed_bad: $(BUILD)/scan_stitch/$(DESIGN_TOP).def
+	@$(MAKE) --no-print-directory $(subst _placed,,$@) $(SPARE_PLACED_VARS)
+
+# ----------------------------------------------------------------------------
+
+sp_%: $(SP_DESIGN)
+	@$(SP_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Release 1.5: the channel 3 apply fix, a metal-only ECO on the spare base
+# ----------------------------------------------------------------------------
+
+# The base's RTL and bench with the fix in sp_eco/, in a copy of their own.
+# Synthesis of the patched copy is the reference netlist of the ECO, whose
+# layout is the base's routed database with spares rewired and only the
+# changed nets routed. Every target of this Makefile runs on it as
+# spe_TARGET.
+SPE_LEVEL       = maritime_cmb12_sp-eco
+SPE_DIR         = $(BUILD)/spe
+SPE_SOURCE      = $(SPE_DIR)/source
+SPE_DESIGN      = $(SPE_DIR)/design.json
+SPE_PATCHES     = $(sort $(wildcard sp_eco/*.patch))
+SPE_RTL         = $(subst $(CMB12_SOURCE)/,$(SPE_SOURCE)/,$(CMB12_RTL))
+SPE_BASE_DB     = $(SP_DIR)/route_eco/$(CMB12_TOP).odb
+SPE_MAKE        = $(MAKE) --no-print-directory SETTINGS=$(SP_SETTINGS) BUILD=$(SPE_DIR) LEVEL=$(SPE_LEVEL) \
+                  STITCH_REPORT=$(SP_DIR)/scan_stitch/scan_chains.txt \
+                  RTL_FILES="$(SPE_RTL)" TB_DIR=$(SPE_SOURCE)/tb FINISH_FROM=spare_eco SPARE_ECO_BASE=$(SPE_BASE_DB) \
+                  GATE_SOURCE=$(SPE_SOURCE) GATE_DESIGN=$(SPE_DESIGN) GATE_DIR=$(SPE_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/spe PICTURE_DIR=runs/spe \
+                  ENGINE_GATE_CASE=$(LP_CASES)/engine_gate_stuck.patch \
+                  CROSSING_BESIDE=runs/reports/sp/crossing_report.txt
+
+.PHONY: spe_source
+
+$(SPE_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(SPE_SOURCE)
+	@$(HASH) $@ design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB12_RUNS) \
+	  $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(SPE_PATCHES) $(SP_SETTINGS) scripts/eco_design.py
+
+$(SPE_DESIGN): $(SPE_SOURCE)/inputs.sha256
+	@test -n "$(LP_PATCHES)" -a -n "$(SPE_PATCHES)" || (echo "spe: no patches"; exit 1)
+	@rm -rf $(SPE_SOURCE)/rtl $(SPE_SOURCE)/tb $(SPE_SOURCE)/design.json $@
+	@cp -r rtl tb design.json $(SPE_SOURCE)/
+	@for patch in $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(SPE_PATCHES); do \
+	  echo "spe: $$patch"; patch -p1 -s -d $(SPE_SOURCE) < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(SPE_SOURCE)/design.json $(SPE_SOURCE) --top $(CMB12_TOP) \
+	  --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) \
+	  --flow-config $(SP_SETTINGS) --flow-sdc constraints/func.sdc > $@.tmp && mv $@.tmp $@
+
+spe_source: $(SPE_DESIGN)
+
+spe_%: $(SPE_DESIGN)
+	@$(SPE_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -1135,6 +1461,8 @@ ECO_SIGNOFF_FLAGS   ?= $(SIGNOFF_FLAGS)
 CMB12_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 CMB135_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
+SP_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
+SPE_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS           = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
                        handoff_check
 OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
@@ -1146,10 +1474,12 @@ CMB12_OWN_CHECKS     = $(OWN_CHECKS) sram_report engine_gate bench_count survivo
 CMB135_OWN_CHECKS    = $(OWN_CHECKS) sram_report check_footprint engine_gate bench_count survivor_proof \
                        reset_run $(OWN_BAD_CHECKS) sram_report_bad check_footprint_bad engine_gate_bad \
                        bench_count_bad survivor_proof_bad reset_run_bad
-LP_OWN_CHECKS        = $(OWN_CHECKS) sram_report check_footprint engine_gate slot_gates bench_count \
-                       survivor_proof apply_probe power_split $(OWN_BAD_CHECKS) sram_report_bad \
-                       check_footprint_bad engine_gate_bad slot_gates_bad bench_count_bad \
+LP_OWN_CHECKS        = $(OWN_CHECKS) sram_report check_footprint engine_gate slot_gates slot_gates_held \
+                       bench_count survivor_proof apply_probe power_split $(OWN_BAD_CHECKS) sram_report_bad \
+                       check_footprint_bad engine_gate_bad slot_gates_bad slot_gates_held_bad bench_count_bad \
                        survivor_proof_bad apply_probe_bad power_split_bad
+SP_OWN_CHECKS        = $(LP_OWN_CHECKS) spare_report spare_report_bad
+SPE_OWN_CHECKS       = $(SP_OWN_CHECKS)
 
 # The five levels are signed off at most LEVEL_SLOTS side by side, each
 # level with this many cores for the sign-off command and its own checks, so
@@ -1241,12 +1571,89 @@ ownlp_survivor_proof ownlp_survivor_proof_bad: $(LP_DESIGN)
 ownlp_apply_probe ownlp_apply_probe_bad ownlp_slot_gates ownlp_slot_gates_bad: $(LP_DESIGN) $(CMB12_DESIGN)
 	@$(MAKE) --no-print-directory $(patsubst ownlp_%,lp_%,$@) THREADS=1
 
+ownlp_slot_gates_held ownlp_slot_gates_held_bad: $(LP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownlp_%,%,$@) THREADS=1
+
 ownlp_power_split ownlp_power_split_bad:
 	@$(MAKE) --no-print-directory $(patsubst ownlp_%,%,$@) POWER_SPLIT_DIR=$(SIGNOFF_DIR)/lp \
 	  POWER_SPLIT_OUT=$(LP_DIR)/own/power_split.txt OWN_DIR=$(LP_DIR)/own
 
 ownlp_%:
 	@$(LP_MAKE) $*
+
+# The spare base's own checks are release 1.4's, on the base's copy and
+# layout, and the spare report. The probe and the slot gate checks run
+# release 1.4's rules with the base's folders.
+ownsp_sram_report:
+	@$(SP_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+ownsp_spare_report:
+	@$(SP_MAKE) spare_report RUN="$(or $(RUN),of make signoff)"
+
+ownsp_check_footprint ownsp_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(SP_MAKE) $(patsubst ownsp_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+ownsp_survivor_proof ownsp_survivor_proof_bad: $(SP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownsp_%,%,$@) SURVIVOR_DIR=$(SP_DIR) \
+	  SURVIVOR_DESIGN=$(SP_DESIGN) SURVIVOR_SOURCE=$(SP_SOURCE)/rtl/cmb_combiner.sv
+
+ownsp_apply_probe ownsp_apply_probe_bad ownsp_slot_gates ownsp_slot_gates_bad: $(SP_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownsp_%,lp_%,$@) LP_DIR=$(SP_DIR) LP_SOURCE=$(SP_SOURCE) THREADS=1
+
+ownsp_slot_gates_held ownsp_slot_gates_held_bad: $(SP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownsp_%,%,$@) HELD_SOURCE=$(SP_SOURCE) HELD_DESIGN=$(SP_DESIGN) \
+	  HELD_DIR=$(SP_DIR)/slot_gates_held THREADS=1
+
+ownsp_power_split ownsp_power_split_bad:
+	@$(MAKE) --no-print-directory $(patsubst ownsp_%,%,$@) POWER_SPLIT_DIR=$(SIGNOFF_DIR)/sp \
+	  POWER_SPLIT_OUT=$(SP_DIR)/own/power_split.txt OWN_DIR=$(SP_DIR)/own
+
+ownsp_%:
+	@$(SP_MAKE) $*
+
+# Release 1.5's own checks are the base's on the revision's copy and layout.
+# The apply probe holds the fixed engines to the model in every case, and
+# its bad case is release 1.4's engine. The spare report allows the spares
+# that the ECO used and reads the base's cluster table.
+SPE_SPARE_VARS = SPARE_ALLOW_USED=1 SPARE_CLUSTERS=$(SP_DIR)/spares/spare_clusters.txt
+
+ownspe_sram_report:
+	@$(SPE_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+ownspe_spare_report:
+	@$(SPE_MAKE) spare_report $(SPE_SPARE_VARS) RUN="$(or $(RUN),of make signoff)"
+
+ownspe_spare_report_bad:
+	@$(SPE_MAKE) spare_report_bad $(SPE_SPARE_VARS)
+
+ownspe_check_footprint ownspe_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(SPE_MAKE) $(patsubst ownspe_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+ownspe_survivor_proof ownspe_survivor_proof_bad: $(SPE_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownspe_%,%,$@) SURVIVOR_DIR=$(SPE_DIR) \
+	  SURVIVOR_DESIGN=$(SPE_DESIGN) SURVIVOR_SOURCE=$(SPE_SOURCE)/rtl/cmb_combiner.sv
+
+ownspe_apply_probe: $(SPE_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe FIXED_SOURCE=$(SPE_SOURCE) FIXED_DIR=$(SPE_DIR) THREADS=1
+
+ownspe_apply_probe_bad: $(SPE_DESIGN) $(CMB12_DESIGN) $(LP_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe_bad UNFIXED_SOURCE=$(LP_SOURCE) FIXED_DIR=$(SPE_DIR) THREADS=1
+
+ownspe_slot_gates ownspe_slot_gates_bad: $(SPE_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownspe_%,lp_%,$@) LP_DIR=$(SPE_DIR) LP_SOURCE=$(SPE_SOURCE) THREADS=1
+
+ownspe_slot_gates_held ownspe_slot_gates_held_bad: $(SPE_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownspe_%,%,$@) HELD_SOURCE=$(SPE_SOURCE) HELD_DESIGN=$(SPE_DESIGN) \
+	  HELD_DIR=$(SPE_DIR)/slot_gates_held THREADS=1
+
+ownspe_power_split ownspe_power_split_bad:
+	@$(MAKE) --no-print-directory $(patsubst ownspe_%,%,$@) POWER_SPLIT_DIR=$(SIGNOFF_DIR)/spe \
+	  POWER_SPLIT_OUT=$(SPE_DIR)/own/power_split.txt OWN_DIR=$(SPE_DIR)/own
+
+ownspe_%:
+	@$(SPE_MAKE) $*
 
 # Release 1.0's database, the ECO of release 1.1 on it, the derivative, its
 # speed grade and its power recovery are built, and the five levels are then
@@ -1261,8 +1668,10 @@ level_eco    = $(call signoff_level,$(DESIGN_TOP)_eco,$(SIGNOFF_DIR)/eco,$(ECO_S
 level_cmb12  = $(call signoff_level,$(CMB12_TOP),$(SIGNOFF_DIR)/cmb12,$(CMB12_SIGNOFF_FLAGS),$(LEVEL_MAKE) own12_,$(CMB12_DIR)/own,runs/signoff/cmb12,$(CMB12_OWN_CHECKS))
 level_cmb135 = $(call signoff_level,$(CMB135_LEVEL),$(SIGNOFF_DIR)/cmb135,$(CMB135_SIGNOFF_FLAGS),$(LEVEL_MAKE) own135_,$(CMB135_DIR)/own,runs/signoff/cmb135,$(CMB135_OWN_CHECKS))
 level_lp     = $(call signoff_level,$(LP_LEVEL),$(SIGNOFF_DIR)/lp,$(LP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownlp_,$(LP_DIR)/own,runs/signoff/lp,$(LP_OWN_CHECKS))
+level_sp     = $(call signoff_level,$(SP_LEVEL),$(SIGNOFF_DIR)/sp,$(SP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownsp_,$(SP_DIR)/own,runs/signoff/sp,$(SP_OWN_CHECKS))
+level_spe    = $(call signoff_level,$(SPE_LEVEL),$(SIGNOFF_DIR)/spe,$(SPE_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownspe_,$(SPE_DIR)/own,runs/signoff/spe,$(SPE_OWN_CHECKS))
 
-SIGNOFF_LEVELS = lp full cmb135 eco cmb12
+SIGNOFF_LEVELS = lp sp spe full cmb135 eco cmb12
 
 # signoff_pool levels; each level leaves its exit status in a file of its own
 define signoff_pool
@@ -1278,6 +1687,14 @@ for level in $(1); do \
 done
 endef
 
+# memory_watch file: the machine's largest memory in use, in MB, sampled
+# every 10 s into the file while the levels run
+memory_watch = echo 0 > $(1); \
+  ( peak=0; while sleep 10; do \
+      used=$$(awk '/^MemTotal/ {total = $$2} /^MemAvailable/ {free = $$2} END {print int((total - free) / 1024)}' /proc/meminfo); \
+      if [ $$used -gt $$peak ]; then peak=$$used; echo $$peak > $(1); fi; \
+    done ) & watch=$$!; disown $$watch
+
 # The pool waits for whichever run ends first, which needs bash.
 signoff: SHELL := /bin/bash
 
@@ -1287,13 +1704,19 @@ signoff:
 	$(MAKE) cmb12_handoff
 	$(MAKE) cmb135_handoff
 	$(MAKE) lp_handoff
+	$(MAKE) sp_handoff
+	$(MAKE) spe_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
 	fi
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
+	@status=0; start=$$(date +%s); \
+	$(call memory_watch,$(SIGNOFF_DIR)/memory.txt); \
 	$(call signoff_pool,$(SIGNOFF_LEVELS)); \
+	kill $$watch 2>/dev/null; \
+	echo "signoff: $(words $(SIGNOFF_LEVELS)) levels in $$(( ($$(date +%s) - start) / 60 )) min," \
+	  "peak memory in use $$(cat $(SIGNOFF_DIR)/memory.txt) MB of $$(awk '/^MemTotal/ {print int($$2 / 1024)}' /proc/meminfo) MB"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

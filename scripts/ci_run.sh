@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci_run.sh : the steps of make ci, in four lanes
+# ci_run.sh : the steps of make ci, in five lanes
 # ============================================================================
 #
 # Called by the ci target of the Makefile, which sets the variables below.
@@ -22,6 +22,11 @@
 #                   recovery's synthesis to scan stitching, flow and
 #                   floorplan checks with their bad cases, equivalence and
 #                   early sign-off, at CI12_THREADS
+#   spare lane      the spare cell base's synthesis, placement, spare
+#                   clusters and scan stitching, its flow and floorplan
+#                   checks, the spare report of the stitched layout, each
+#                   with its bad cases, equivalence and early sign-off, at
+#                   CI12_THREADS
 #
 # The start builds everything that both lanes read, so that the two lanes
 # never build the same file. A failed step stops the steps after it in its
@@ -51,6 +56,8 @@ CMB135_STEPS=(cmb135_scan_stitch cmb135_check_flow cmb135_check_flow_bad cmb135_
               cmb135_check_floorplan_bad cmb135_equiv cmb135_early_signoff)
 LP_STEPS=(lp_scan_stitch lp_check_flow lp_check_flow_bad lp_check_floorplan lp_check_floorplan_bad
           lp_equiv lp_early_signoff)
+SP_STEPS=(sp_scan_stitch sp_check_flow sp_check_flow_bad sp_check_floorplan sp_check_floorplan_bad
+          sp_spare_report_placed sp_spare_report_placed_bad sp_equiv sp_early_signoff)
 
 mkdir -p "$CI_OUT"
 rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
@@ -108,6 +115,8 @@ if [[ -n $cmb12_pid ]]; then
   lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" &
   cmb12_lane_pid=$!
 fi
+lane "$CI12_THREADS" "${SP_STEPS[@]}" &
+spare_lane_pid=$!
 if lane "$CI_THREADS" "${START_STEPS[@]}"; then
   ( lane "$CI_THREADS" "${LAYOUT_STEPS[0]}"; status=$?
     echo $status > "$CI_OUT/layout.done"
@@ -129,6 +138,7 @@ fi
 if [[ -n $cmb12_lane_pid ]]; then
   wait $cmb12_lane_pid || flow_status=1
 fi
+wait $spare_lane_pid || flow_status=1
 flow_time=$(($(date +%s) - start))
 
 wait $function_pid
@@ -142,7 +152,8 @@ fi
 echo "steps:"
 passed=0 failed=0 missing=0
 for name in cmb12_source "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
-            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}"; do
+            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" \
+            "${SP_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
     sed 's/^/  /' "$CI_OUT/$name.verdict"
     if grep -q " pass " "$CI_OUT/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
