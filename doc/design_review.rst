@@ -284,7 +284,61 @@ R25   medium    A gate enable stuck at 1 over registers     No new gate lies ove
                                                             ``engine_gate`` and their pending row.      lp_engine_gate``
 ====  ========  ==========================================  ==========================================  ==============================
 
-R25's finding that the bench catches a stuck new enable was shown on copies
-of the patched RTL with one engine's slot gate enable, or the correlator's
+R25's finding that the bench catches a stuck new enable is shown on copies
+of the patched RTL with every engine slot gate enable, or every correlator
 sums gate enable, held at 1: the workload and tracking runs fail at the DAC
-sample check (run record "Runs 35 to 39", section 5).
+sample check. ``make slot_gates_held`` makes and runs the copies, with its
+bad case ``make slot_gates_held_bad`` (a copy with no enable held, which
+the check must refuse), and both are own checks of releases 1.4 and 1.5.
+
+8  Review of release 1.5
+========================
+
+The plan of release 1.5, the spare cell base ``maritime_cmb12_sp`` and the
+channel 3 apply fix as a metal-only ECO on it (specification, section 17),
+was reviewed before its work began. Its findings continue the numbering
+and are given in the table below.
+
+====  ========  ==========================================  ==========================================  ==============================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==============================
+R26   high      The fix was to be checked with the locked   The apply probe judges all four channels    ``make ownspe_apply_probe``,
+                bench, which never cuts an epoch during a   of each engine against the model in the     the probe on the revision's
+                copy and so passes on release 1.4's         cut cases. It is the check of the fix on    RTL, 174 cases with none
+                engine too. The apply probe compared its    the patched RTL, and release 1.4's engine   failed; its bad case ``make
+                cut cases with release 1.2's engine, so a   is its bad case, which must fail exactly    ownspe_apply_probe_bad`` on
+                correct fix would fail 12 cases and the     those 12 cases. Equivalence carries the     release 1.4's engine, which
+                unfixed engine passes them.                 result to the ECO's netlist.                fails exactly the 12 listed
+                                                                                                        cases as early applies; the
+                                                                                                        sign-off's equiv check of the
+                                                                                                        ECO netlist against the
+                                                                                                        synthesized patched RTL
+R27   medium    The 8 x 6 grid leaves the pin gaps out of   A cluster in each pin gap, the north one's  the spare report (``make
+                reach, puts two points in bank 1's halo,    flops on ``clk_ring``; flops on             sp_spare_report``) with its
+                gives the ``clk_ring`` registers no spare   ``clk_half`` and ``clk_qtr`` in the         bad cases (``make
+                flop of their clock, and counts about       clusters nearest the estimator and the      sp_spare_report_bad``), which
+                0.1 ns for reach where a detour through a   combiner; halo points moved to legal rows;  gives every cluster's place,
+                spare gate costs about 0.6 ns at the slow   reach stated as the detour delay from the   the clock and insertion delay
+                corner.                                     kit's Liberty.                              of its flops and the reach as
+                                                                                                        a Liberty delay; the floorplan
+                                                                                                        check's keep-out rule; the
+                                                                                                        clock report with the spare
+                                                                                                        flops among the registers
+R28   medium    A quarter of the spares within 200 um of a  The rule counts the two nearest clusters    the spare report of the
+                site is 4 cells and half a flop where one   of a site: at most 8 cells and one flop.    revision (``make
+                cluster is in reach, while the fix takes                                                ownspe_spare_report``), which
+                four to six cells at each engine.                                                       lists the spares used by site
+                                                                                                        and cluster with their
+                                                                                                        distances and judges each site
+                                                                                                        against its budget
+====  ========  ==========================================  ==========================================  ==============================
+
+R28's budget is counted from the clusters as built: each holds 13 logic
+spares and two flops, so a quarter of two clusters is six logic cells and
+one flop. The plan's figure of 8 cells counted the tie cells too. The ECO
+stage and the spare report both hold each site to six and one, and each
+of release 1.5's three sites uses three and one (run record "Runs 40 to
+43", section 2). R27's pin-gap flop on ``clk_ring`` takes its clock after
+the ring's test clock select, since a flop on the port net is not clocked
+in the shift mode (run 40).
+

@@ -485,3 +485,63 @@ report names every gate of the block with the insertion window of its
 registers, and judges each memory pin's lead over its earliest capture
 register in a window of -0.10 to 0.40 ns, release 1.2's routed leads of
 0.01 to 0.28 ns with 0.1 ns either side for the routes.
+
+11  Spare cells
+===============
+
+The spare cell base ``maritime_cmb12_sp`` (specification, section 17)
+keeps the floorplan of section 8 exactly, as the power recovery does, and
+adds 50 clusters of spare cells. Its settings, flow/maritime_cmb12_sp.mk,
+include those of release 1.4 and set the grid of eight columns and six rows
+and the stage that stitching starts from. The stage ``spares``
+(flow/spares.tcl) runs after global placement and before scan stitching and
+the clock tree. It finds the rows and the macro rows by query, so that the
+tree balances the spare flops and the chains take them in.
+
+Each cluster holds the 20 cells given in the table below, 298 um2
+from the kit LEF. The kit's fanout limit of 8 holds on tie nets too, so the
+28 tied inputs of a cluster share four tie-low cells where the plan had
+one.
+
+=================  ======  ===============================================
+Cell               Count   Connection in the base
+=================  ======  ===============================================
+sg13g2_sdfrbp_1    2       clock of the cluster, D tied low, reset tied
+                           inactive, scan input and enable from the chains
+sg13g2_inv_1       2       inputs tied low, output open
+sg13g2_nand2_1     2       inputs tied low, output open
+sg13g2_nor2_1      2       inputs tied low, output open
+sg13g2_and2_1      1       inputs tied low, output open
+sg13g2_or2_1       1       inputs tied low, output open
+sg13g2_mux2_1      1       inputs tied low, output open
+sg13g2_xor2_1      1       inputs tied low, output open
+sg13g2_a21oi_1     1       inputs tied low, output open
+sg13g2_o21ai_1     1       inputs tied low, output open
+sg13g2_buf_4       1       input tied low, output open
+sg13g2_tiehi       1       reset inputs of the two flops
+sg13g2_tielo       4       every other tied input, at most 8 each
+=================  ======  ===============================================
+
+The 48 grid points are spread evenly over the core's width and over the
+height between the south and north macro rows and their halos, about
+330 um apart west to east and 200 um north to south. Two points, r2c3 and
+r2c4, fall in the halo of bank 1's SRAM and move 26 um south to the nearest
+free rows. One more cluster stands in each pin gap of the macro rows: the
+north one beside the ring front end and the ``clk_ring`` pin, the south one
+beside the clock root and the ``sample_sync`` capture. The cells of a
+cluster are placed around its point and legalized, after which they are
+fixed. The logic spares are dont_touch. The floorplan check's keep-out rule
+holds for them as for every other cell.
+
+The spare flops are clocked like the design's flops of their clock, on an
+ungated branch: ``clk_main`` in 46 clusters, ``clk_ring`` after the ring's
+test clock select in the north cluster, ``clk_half`` after its divider
+gate in r1c4, the cluster nearest the estimator, and ``clk_qtr`` in r3c6,
+the cluster nearest the combiner. The 100 flops lengthen the eight chains
+from 1,847 and 1,848 flops to 1,859 and 1,860.
+
+The spares add 14,878 um2 to the cells, and the utilization after
+detailed placement is 54.7%, under the 55% ceiling. The spare report
+(integration notes, section 12) gives each cluster's place and the reach of
+the grid.
+

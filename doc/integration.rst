@@ -650,3 +650,140 @@ Releases 1.1, 1.3 and 1.4 are released with their listed mutant miss and
 are not signed off. Release 1.0 stays the last signed-off release of
 ``maritime_cmb``, and release 1.2 stays buildable at its digests for a chip
 that is already calibrated to it.
+
+12  Spare cells and release 1.5
+===============================
+
+Release 1.5 is the twelve-channel block of section 11 with spare cells in
+its layout and the channel 3 apply fix made on them by metal alone
+(specification, section 17). It keeps the cell name ``maritime_cmb12``. It
+is built in two levels. The spare cell base ``maritime_cmb12_sp`` is
+release 1.4's RTL laid out with 50 clusters of spare cells, in build/sp/
+under the prefix ``sp_``. Release 1.5 itself, ``maritime_cmb12_sp-eco``, is
+that layout with spares rewired and only the changed nets routed, in
+build/spe/ under the prefix ``spe_``. ``make spe_handoff`` writes its views
+into build/spe/finish/, with the file names of section 1, and ``make
+spe_handoff_check`` reads its SDC files alone.
+
+12.1  Same as release 1.4
+-------------------------
+
+The following are release 1.4's: the ports and their layers and places,
+the die and core, the eight SRAMs with their places and pin ties, the
+supply straps and the feed points of section 7.1, the periods, port
+budgets, modes, resets and host rules, and the latency of exactly 2,052
+samples at 4 ``clk_main`` cycles a sample. ``make sp_check_footprint`` and
+``make spe_check_footprint`` compare the abstract and routed layout of each
+level with release 1.2's. The base's function at the ports is release
+1.4's cycle for cycle. Release 1.5 differs only when an epoch mark ends the
+commit copy right after a flagged channel 3 slot (slots 3, 7 and 11): those
+words now take effect in epoch slot 1 of the new epoch, as channels 0 to 2
+do, where release 1.4 takes them in epoch slot 0. Host software that arms
+a commit with an epoch of NCH slots or fewer sees the change. Every other
+sequence gives the same samples as release 1.4.
+
+The scan chains hold 1,859 and 1,860 flops each, the 100 spare flops
+included, where release 1.4's hold 1,847 and 1,848. A chip's scan patterns
+must be generated from the release's own netlist.
+
+The workload power is 66.9 mW on both levels (runs 42 and 43), against
+release 1.4's 63.1 mW and the limit of 71.0 mW, most of the rise in the
+clock cells (run record "Runs 40 to 43", section 1). Setup is +0.920 ns
+and hold +0.075 ns in every mode and corner, and the static drop on the
+grid of section 7.1 is 0.10%.
+
+12.2  Spare clusters
+--------------------
+
+Each cluster holds two scan flops with reset (sg13g2_sdfrbp_1), two INV,
+two NAND2, two NOR2, one each of AND2, OR2, MUX2, XOR2, A21OI and O21AI, one
+BUF_4, a tie-high and four tie-low cells. 48 clusters stand on an 8 x 6
+grid over the standard-cell area, about 330 um apart west to east and
+200 um north to south, and one in each pin gap of the macro rows (floorplan,
+section 11). Every logic input of a spare is on one of its cluster's
+tie-low cells and every logic output is open. The flops have D on a
+tie-low, RESET_B on the tie-high, and their scan input and enable in the
+chains. The clusters and their flop clocks are given in the table below.
+
+=========  ===================  ==================  ==========================================
+Clusters   Point                Flop clock          Insertion delay, slow and fast (run 42)
+=========  ===================  ==================  ==========================================
+46 grid    r0c0 to r5c7         ``clk_main``        2.28 to 2.45 ns, 1.01 to 1.08 ns
+r1c4       1,505.5, 553.8 um    ``clk_half``        2.71 ns, 1.16 ns
+r3c6       2,164.8, 952.6 um    ``clk_qtr``         2.71 ns, 1.22 ns
+north      927.4, 1,568.7 um    ``clk_ring``        0.94 ns, 0.40 ns
+south      1,023.6, 119.1 um    ``clk_main``        2.37 ns, 1.02 ns
+=========  ===================  ==================  ==========================================
+
+Each spare flop lies inside the insertion window of its clock's design
+registers at both corners. ``make sp_spare_report`` writes the spare
+report (runs/reports/sp/spare_report.txt): each cluster's point, cells and
+flop clocks, the reach of the grid and the spares in use. The farthest
+logic cell of the block is 299 um in Manhattan distance from a cluster, a
+clock tap at the south edge. A detour of that length out to a spare NAND2
+and back adds 0.86 ns to a rising signal at the slow corner, from the
+kit's Liberty, so a fix on a path with less slack than that needs a nearer
+cluster. The clock report (runs/reports/sp/clock_report.txt) counts the
+spare flops among the registers of their clocks.
+
+12.3  Using the spares
+----------------------
+
+A later fix on release 1.5's layout is made by the stage ``spare_eco``
+(flow/spare_eco.tcl and its routing and check steps, Makefile), on the
+routed database of the level before it, with the fix's RTL patch in a folder
+of its own. The stage takes the spares nearest each site, moves their
+inputs from the ties to the fix's signals and gives their outputs loads. A
+spare flop's RESET_B moves to the nearest net of the reset tree of the
+register that it stands for, and its clock, scan input and scan enable
+stay, so the flop keeps its balanced clock and its place in the chain. The
+changed nets are then routed with every other wire held. Only Metal1 to
+TopMetal1 wiring and vias change. Every cell, fill and decap included,
+keeps its place. A spare whose pin the base's wiring leaves without an
+access point is passed over and the choice is made again. At any site a
+fix may take at most a quarter of the logic spares and flops of the two
+clusters nearest it, six logic cells and one flop, so that later fixes
+still find spares there. The spare report of the revision lists the spares
+in use by site and cluster with their distances and judges that budget.
+
+Release 1.5 uses 12 spares at three sites, one at each engine, given in
+the table below (runs/reports/spe/spare_report.txt).
+
+=====  ==============================================  =============  ===========
+Site   Spares                                          Logic, flops   Budget
+=====  ==============================================  =============  ===========
+1      r3c4 AND2, r4c4 NOR2 pair and flop_0            3, 1           6, 1
+2      r4c4 MUX2, r3c5 NOR2 pair and flop_0            3, 1           6, 1
+3      r4c4 AND2, r4c5 NOR2 pair and flop_0            3, 1           6, 1
+=====  ==============================================  =============  ===========
+
+Sites 1 to 3 are engines 0, 2 and 1. The flop holds the idle apply of
+section 17 of the specification, the NOR2 pair computes its next state and
+the AND2 or MUX2 holds the staged words back while it is set.
+
+12.4  Hand-off
+--------------
+
+The hand-off of each block once release 1.5's sign-off of all seven
+levels has run is given in the table below. Until then release 1.4 stays
+the hand-off at 117.5 MHz (section 11).
+
+====================  ========  ==============================================
+Block                 Release   Views
+====================  ========  ==============================================
+``maritime_cmb``      1.1       build/eco/finish/, ``make eco_handoff``
+``maritime_cmb12``    1.5       build/spe/finish/, ``make spe_handoff``, at
+                                117.5 MHz in place of releases 1.2 and 1.4,
+                                with spares for later metal fixes
+``maritime_cmb12``    1.3       build/cmb135/finish/, ``make cmb135_handoff``,
+                                for a band that needs 135 MHz
+====================  ========  ==============================================
+
+``maritime_cmb`` (releases 1.0 and 1.1) and the speed grade (release 1.3)
+share the channel 3 apply weakness: the apply probe finds the same 12 early
+cases on their engines (``make release_apply_probes``, testbench notes,
+section 10.1). They get no spares and no fix in this release, and host
+software that drives them must not rely on the commit rule of section 9.3
+of the specification for a copy cut by an early epoch mark. Release 1.4
+stays buildable for a chip that must keep its exact function.
+

@@ -396,3 +396,17 @@ registers, status words and timing of section 6 without change, at release
 1.2's periods. A parameter apply takes effect in the same sample as in
 release 1.2, and every DAC sample, answer and status word is release 1.2's
 for the same inputs.
+
+9  Release 1.5
+==============
+
+Release 1.5 of the twelve-channel block (specification, section 17), with
+its spare cell base, has the ports, frames, commands, ordering, host
+registers, status words and timing of section 8 without change. It differs
+from release 1.4 in one outcome of section 3.2. When an epoch mark ends the
+copy right after a flagged synthetic slot has been copied, that slot's
+words take effect in epoch slot 1 of the new epoch for all four channels
+of an engine. In releases 1.0 to 1.4 channel 3 of each engine (slots 3, 7
+and, in the twelve-channel block, 11) takes them in epoch slot 0, one slot
+before channels 0 to 2.
+

@@ -51,3 +51,8 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 39,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
 39,cmb135,2641.4x1651.9,signoff,0.083,0.000,0.066,0,0,55589,1332457,53.52,0.11
 39,lp,2641.4x1651.9,signoff,0.908,0.000,0.071,0,0,59232,1364792,54.26,0.16
+40,sp,2641.4x1651.9,route_eco,0.908,0.000,0.093,0,0,-,-,-,-
+42,sp,2641.4x1651.9,route_eco,0.923,0.000,0.097,0,0,-,-,-,-
+42,sp,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
+43,spe,2641.4x1651.9,spare_eco,0.923,0.000,0.097,0,0,-,-,-,-
+43,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10

@@ -89,3 +89,21 @@ maritime_cmb12_lp,setup_slack_ns,0.908251
 maritime_cmb12_lp,synth_cells,44776
 maritime_cmb12_lp,timed_endpoints,88991
 maritime_cmb12_lp,wire_length_um,4.2392e+06
+maritime_cmb12_sp-eco,bench_cycles_per_sample,4
+maritime_cmb12_sp-eco,bench_latency_samples,2052
+maritime_cmb12_sp-eco,bench_latency_spread_samples,0
+maritime_cmb12_sp-eco,cell_area_um2,1.38878e+06
+maritime_cmb12_sp-eco,core_area_um2,4.36329e+06
+maritime_cmb12_sp-eco,die_area_um2,4.45696e+06
+maritime_cmb12_sp-eco,excepted_endpoints,1714
+maritime_cmb12_sp-eco,exceptions,18
+maritime_cmb12_sp-eco,hold_slack_ns,0.074825
+maritime_cmb12_sp-eco,latency_change_between_runs,0
+maritime_cmb12_sp-eco,max_delays_ns,8.51
+maritime_cmb12_sp-eco,multicycles,3
+maritime_cmb12_sp-eco,period_ns,8.51
+maritime_cmb12_sp-eco,power_mw,66.8874
+maritime_cmb12_sp-eco,setup_slack_ns,0.919657
+maritime_cmb12_sp-eco,synth_cells,44250
+maritime_cmb12_sp-eco,timed_endpoints,89203
+maritime_cmb12_sp-eco,wire_length_um,4.07869e+06
