@@ -1449,7 +1449,10 @@ $(SPE_DESIGN): $(SPE_SOURCE)/inputs.sha256
 
 spe_source: $(SPE_DESIGN)
 
-spe_%: $(SPE_DESIGN)
+# The base's routed database comes first, brought up to date in its own
+# build folder.
+spe_%: $(SPE_DESIGN) $(SP_DESIGN)
+	@$(SP_MAKE) route_eco
 	@$(SPE_MAKE) $*
 
 # ----------------------------------------------------------------------------
@@ -1705,7 +1708,7 @@ signoff:
 	$(MAKE) cmb135_handoff
 	$(MAKE) lp_handoff
 	$(MAKE) sp_handoff
-	$(MAKE) spe_handoff
+	$(MAKE) spe_synth spe_handoff
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \

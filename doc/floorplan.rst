@@ -540,8 +540,8 @@ gate in r1c4, the cluster nearest the estimator, and ``clk_qtr`` in r3c6,
 the cluster nearest the combiner. The 100 flops lengthen the eight chains
 from 1,847 and 1,848 flops to 1,859 and 1,860.
 
-The spares add 14,878 um2 to the cells, and the utilization after
-detailed placement is 54.7%, under the 55% ceiling. The spare report
+The spares add 14,878 um2 to the cells, and the routed utilization is
+54.81% in run 42's sign-off, under the 55% ceiling. The spare report
 (integration notes, section 12) gives each cluster's place and the reach of
 the grid.
 
