@@ -3,7 +3,7 @@
 ..  ===========================================================================
 
 ======================================
-Runs 40 to 43: spare cells and ECO
+Runs 40 to 44: spare cells and ECO
 ======================================
 
 1  Spare cell base (runs 40 and 42)
@@ -216,8 +216,27 @@ spe_eco_nets_picture``).
    :width: 800
    :alt: changed nets and used spares of release 1.5
 
-5  Not run
+5  Recorded figures (run 44)
+===========================
+
+Run 44 is ``signoff run signoff/maritime_cmb12_sp.toml --record`` on run
+42's layout at commit 3d41215, 56 minutes at 7 cores, which wrote the
+base's row of runs/signoff.csv. It gave SIGNOFF OPEN with 28 checks passed
+and the mutant check open on its pending row, and the same figures as run
+42 (setup +0.920 ns, hold +0.075 ns, 66.881 mW, 54.81%). Run 43 wrote
+release 1.5's row. The own checks of both levels, 32 each with the bad
+cases, passed on runs 42 and 43's layouts, and their excerpts are in
+runs/signoff/sp/ and runs/signoff/spe/ with the sign-off summaries of runs
+44 and 43.
+
+6  Not run
 ==========
 
 ``make signoff`` of the seven levels from a clean checkout was not run in
 this series, and neither level was signed off with ``--release``.
+The cause of the base's extra 3.8 mW of clock and flop power was not split
+further than by unit and class (section 1). The spare report judges the
+spare flops' clocks in the functional mode only; the scan-shift run is
+the check of the shift mode. No hold repair, antenna repair or spare
+buffer delay was needed on the revision, so those parts of the stage have
+not run on a real case.

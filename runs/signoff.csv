@@ -89,6 +89,24 @@ maritime_cmb12_lp,setup_slack_ns,0.908251
 maritime_cmb12_lp,synth_cells,44776
 maritime_cmb12_lp,timed_endpoints,88991
 maritime_cmb12_lp,wire_length_um,4.2392e+06
+maritime_cmb12_sp,bench_cycles_per_sample,4
+maritime_cmb12_sp,bench_latency_samples,2052
+maritime_cmb12_sp,bench_latency_spread_samples,0
+maritime_cmb12_sp,cell_area_um2,1.38878e+06
+maritime_cmb12_sp,core_area_um2,4.36329e+06
+maritime_cmb12_sp,die_area_um2,4.45696e+06
+maritime_cmb12_sp,excepted_endpoints,1714
+maritime_cmb12_sp,exceptions,18
+maritime_cmb12_sp,hold_slack_ns,0.074825
+maritime_cmb12_sp,latency_change_between_runs,0
+maritime_cmb12_sp,max_delays_ns,8.51
+maritime_cmb12_sp,multicycles,3
+maritime_cmb12_sp,period_ns,8.51
+maritime_cmb12_sp,power_mw,66.8805
+maritime_cmb12_sp,setup_slack_ns,0.919641
+maritime_cmb12_sp,synth_cells,44776
+maritime_cmb12_sp,timed_endpoints,89191
+maritime_cmb12_sp,wire_length_um,4.07574e+06
 maritime_cmb12_sp-eco,bench_cycles_per_sample,4
 maritime_cmb12_sp-eco,bench_latency_samples,2052
 maritime_cmb12_sp-eco,bench_latency_spread_samples,0
