@@ -688,7 +688,7 @@ must be generated from the release's own netlist.
 
 The workload power is 66.9 mW on both levels (runs 42 and 43), against
 release 1.4's 63.1 mW and the limit of 71.0 mW, most of the rise in the
-clock cells (run record "Runs 40 to 44", section 1). Setup is +0.920 ns
+clock cells (run record "Runs 40 to 45", section 1). Setup is +0.920 ns
 and hold +0.075 ns in every mode and corner, and the static drop on the
 grid of section 7.1 is 0.10%.
 

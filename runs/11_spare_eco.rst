@@ -3,7 +3,7 @@
 ..  ===========================================================================
 
 ======================================
-Runs 40 to 44: spare cells and ECO
+Runs 40 to 45: spare cells and ECO
 ======================================
 
 1  Spare cell base (runs 40 and 42)
@@ -216,8 +216,8 @@ spe_eco_nets_picture``).
    :width: 800
    :alt: changed nets and used spares of release 1.5
 
-5  Recorded figures (run 44)
-===========================
+5  Recorded figures (runs 44 and 45)
+====================================
 
 Run 44 is ``signoff run signoff/maritime_cmb12_sp.toml --record`` on run
 42's layout at commit 3d41215, 56 minutes at 7 cores, which wrote the
@@ -227,7 +227,13 @@ and the mutant check open on its pending row, and the same figures as run
 release 1.5's row. The own checks of both levels, 32 each with the bad
 cases, passed on runs 42 and 43's layouts, and their excerpts are in
 runs/signoff/sp/ and runs/signoff/spe/ with the sign-off summaries of runs
-44 and 43.
+44 and 45.
+
+Run 45 repeats release 1.5's sign-off at commit fa86f80, 60 minutes at 7
+cores, with its pending row in place: SIGNOFF OPEN, 30 checks passed, the
+record check against run 43's row among them, and only the mutant check
+open, with the same figures as run 43. runs/signoff/spe/ holds its
+summary.
 
 6  Not run
 ==========

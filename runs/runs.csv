@@ -57,3 +57,4 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 43,spe,2641.4x1651.9,spare_eco,0.923,0.000,0.097,0,0,-,-,-,-
 43,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
 44,sp,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
+45,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
