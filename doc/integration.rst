@@ -634,7 +634,8 @@ The memory clock pins keep release 1.2's tree rule, and their leads over
 their earliest capture registers at the slow corner are -0.03 to 0.29 ns
 (release 1.2: 0.01 to 0.28 ns).
 
-The hand-off of each block is given in the table below.
+The hand-off of each block up to release 1.5 is given in the table below;
+section 12.4 gives the current one.
 
 ====================  ========  ==============================================
 Block                 Release   Views
@@ -688,7 +689,7 @@ must be generated from the release's own netlist.
 
 The workload power is 66.9 mW on both levels (runs 42 and 43), against
 release 1.4's 63.1 mW and the limit of 71.0 mW, most of the rise in the
-clock cells (run record "Runs 40 to 45", section 1). Setup is +0.920 ns
+clock cells (run record "Runs 40 to 46", section 1). Setup is +0.920 ns
 and hold +0.075 ns in every mode and corner, and the static drop on the
 grid of section 7.1 is 0.10%.
 
@@ -764,9 +765,9 @@ the AND2 or MUX2 holds the staged words back while it is set.
 12.4  Hand-off
 --------------
 
-The hand-off of each block once release 1.5's sign-off of all seven
-levels has run is given in the table below. Until then release 1.4 stays
-the hand-off at 117.5 MHz (section 11).
+The hand-off of each block since the whole sign-off of all seven levels
+(run 46, in which release 1.5 passed every check but its listed mutant
+miss) is given in the table below. It replaces the table of section 11.
 
 ====================  ========  ==============================================
 Block                 Release   Views
@@ -778,6 +779,10 @@ Block                 Release   Views
 ``maritime_cmb12``    1.3       build/cmb135/finish/, ``make cmb135_handoff``,
                                 for a band that needs 135 MHz
 ====================  ========  ==============================================
+
+Releases 1.1, 1.3 and 1.5 are released with their listed mutant miss and
+are not signed off; release 1.0 stays the last signed-off release of
+``maritime_cmb``.
 
 ``maritime_cmb`` (releases 1.0 and 1.1) and the speed grade (release 1.3)
 share the channel 3 apply weakness: the apply probe finds the same 12 early

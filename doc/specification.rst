@@ -855,7 +855,7 @@ enable or reset, as their test enable, so they are open in the shift mode
 and while reset is asserted, as every other gate of the block.
 
 17  Spare cells and the channel 3 apply fix
-==========================================
+===========================================
 
 Release 1.5 is ``maritime_cmb12`` with spare cells in its layout and the
 commit rule of section 9.3 made to hold for channel 3. It is signed off in

@@ -2,9 +2,9 @@
 ..  11_spare_eco.rst : release 1.5, spare cells and a metal-only ECO
 ..  ===========================================================================
 
-======================================
-Runs 40 to 45: spare cells and ECO
-======================================
+==========================================
+Runs 40 to 46: spare cells and ECO
+==========================================
 
 1  Spare cell base (runs 40 and 42)
 ===================================
@@ -56,24 +56,24 @@ proofs end undecided under the sign-off command's CPU limit as in release
 1.4, and the record check, since the level had no recorded row yet. The
 main figures against release 1.4's run 38 are given in the table below.
 
-=====================================  ==================  ============  ============
-Figure                                 Limit               Run 38, 1.4   Run 42
-=====================================  ==================  ============  ============
-setup, slow corner with 5% OCV         0 ns at 8.510 ns    +0.908 ns     +0.920 ns
-hold, every mode and corner            0 ns                +0.071 ns     +0.075 ns
-power, workload                        at most 71.0 mW     63.107 mW     66.881 mW
-throughput, latency, spread            4.0, 2,052, 0       4.0, 2,052, 0 4.0, 2,052, 0
-cells, synthesis (synth_cells)         at most 62,000      44,776        44,776
-cells, placed                          -                   59,232        59,928
-cell area                              -                   1,364,792     1,388,778
-                                                           um2           um2
-utilization                            51 to 55%           54.26%        54.81%
-static IR drop                         2.5%                0.16%         0.10%
-clock skew, clk_main                   0.6 ns              0.45 ns       0.43 ns
-router DRC, antenna, kit DRC, LVS      0                   0             0
-coverage, lines and branches           90%                 99.2%, 99.1%  99.2%, 99.1%
-mutants, all and control               85%, 70%            25/30, 17/20  25/30, 17/20
-=====================================  ==================  ============  ============
+=====================================  ==================  ==============  ==============
+Figure                                 Limit               Run 38, 1.4     Run 42
+=====================================  ==================  ==============  ==============
+setup, slow corner with 5% OCV         0 ns at 8.510 ns    +0.908 ns       +0.920 ns
+hold, every mode and corner            0 ns                +0.071 ns       +0.075 ns
+power, workload                        at most 71.0 mW     63.107 mW       66.881 mW
+throughput, latency, spread            4.0, 2,052, 0       4.0, 2,052, 0   4.0, 2,052, 0
+cells, synthesis (synth_cells)         at most 62,000      44,776          44,776
+cells, placed                          -                   59,232          59,928
+cell area                              -                   1,364,792       1,388,778
+                                                           um2             um2
+utilization                            51 to 55%           54.26%          54.81%
+static IR drop                         2.5%                0.16%           0.10%
+clock skew, clk_main                   0.6 ns              0.45 ns         0.43 ns
+router DRC, antenna, kit DRC, LVS      0                   0               0
+coverage, lines and branches           90%                 99.2%, 99.1%    99.2%, 99.1%
+mutants, all and control               85%, 70%            25/30, 17/20    25/30, 17/20
+=====================================  ==================  ==============  ==============
 
 The spares are 1,000 cells of 14,878 um2. The placed cell count rose by
 696 and the cell area by 23,986 um2, since the repair buffers of the new
@@ -235,11 +235,96 @@ record check against run 43's row among them, and only the mutant check
 open, with the same figures as run 43. runs/signoff/spe/ holds its
 summary.
 
-6  Not run
+6  Whole sign-off of the seven levels (run 46)
+==============================================
+
+Run 46 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS= CMB12_SIGNOFF_FLAGS= CMB135_SIGNOFF_FLAGS=
+LP_SIGNOFF_FLAGS= SP_SIGNOFF_FLAGS= SPE_SIGNOFF_FLAGS= RUN=46`` from a
+clean checkout of commit 61f96b1 with an empty build folder, sign-off
+command 1.6d. It built the seven layouts at 8 threads in 29 minutes and
+then signed the levels off two at a time at 7 cores each, in the order
+release 1.4, the base, release 1.5, release 1.0, release 1.3, release 1.1
+and release 1.2, in 222 minutes in all, with a peak of 40,805 MB of the
+machine's 48,327 MB in use. Every level but release 1.0 ran without
+``--release``, so that the record check compared its main figures with
+runs/signoff.csv; release 1.0 ran under the release bars.
+
+The layouts were rebuilt at their recorded digests (SHA-256, first eight
+digits), as given in the table below.
+
+============  ==================  ===================  ============================
+Release       Routed DEF          Synthesized netlist  Recorded in
+============  ==================  ===================  ============================
+1.0           c2382869...         9719c53a...          run 14
+1.1 (ECO)     03bd1b6d...         -                    run 16
+1.2           0401924f...         017e0bc7...          run 22
+1.3           6bb4dd33...         e4d0903a...          run 33
+1.4           c3162a0b...         3bf00dcb...          run 38
+1.5 base      a175496f...         3bf00dcb...          run 44
+1.5           241397a2...         1e09225a...          run 43
+============  ==================  ===================  ============================
+
+The base's synthesized netlist is release 1.4's, since its sources are.
+No earlier record gives the digest of release 1.5's synthesized netlist,
+so that digest is first given here; its DEF's is the one that commit
+7758acf gives.
+The verdicts are given in the table below.
+
+========  =====================  ======================================================  ==============
+Release   Level                  Verdict, run 46                                         Own checks
+========  =====================  ======================================================  ==============
+1.0       maritime_cmb           SIGNOFF PASS under the release bars, 29 passed          12 of 12
+1.1       maritime_cmb-eco       SIGNOFF OPEN, 29 passed, open: mutants 25 of 30         16 of 16
+1.2       maritime_cmb12         SIGNOFF OPEN, 28 passed, open: mutants 25 of 30         20 of 20
+1.3       maritime_cmb12_135     SIGNOFF OPEN, 28 passed, open: mutants 25 of 30         24 of 24
+1.4       maritime_cmb12_lp      SIGNOFF OPEN, 28 passed, open: mutants 25 of 30         30 of 30
+1.5 base  maritime_cmb12_sp      SIGNOFF OPEN, 28 passed, open: mutants 25 of 30         32 of 32
+1.5       maritime_cmb12_sp-eco  SIGNOFF OPEN, 29 passed, open: mutants 25 of 30         32 of 32
+========  =====================  ======================================================  ==============
+
+Each level but the base has one check fewer passed than in runs 39 and
+45, and the base as many as in its ``--record`` run 44, whose record check
+wrote its row and judged nothing: in run 46 the lock check had nothing to
+compare (``not applicable``) on any level, since the clean
+checkout stood in a folder where the sign-off command finds no locked
+files beside it. The lock was compared apart, from a second clean
+checkout of the same commit: ``signoff lock`` and ``signoff run ...
+--only lock`` of each of the seven levels passed (runs/signoff/lock.txt).
+The record check passed on the six levels that ran without
+``--release``, and the figures equal those of runs 39, 44 and 45 to the
+last digit given. The mutant check reads 25 of 30 on releases 1.1 to 1.5
+with the survivors of their pending rows, whose proofs ended undecided
+under the sign-off command's 20 s CPU limit once more; release 1.0 reads
+26 of 30 and passes. Release 1.5's frozen check passed 21 of 21 items,
+with 35 nets rerouted, and its goals 12 of 12. The own checks and bad
+cases of all seven levels passed, 166 in all, and their excerpts and each
+level's sign-off summary are in runs/signoff/ and its folders. The
+SRAM slack and spare reports that run 46 wrote into runs/reports/ read
+"commit 61f96b1 with uncommitted changes": the changes are the reports and
+excerpts that the run itself had written into the checkout by then, and
+the checkout's files were otherwise those of the commit.
+
+================  =========  =========  =========  ========  ============  ========
+Release           Setup      Hold       Power      Cells     Utilization   IR drop
+================  =========  =========  =========  ========  ============  ========
+1.0               +0.996 ns  +0.054 ns  68.3 mW    48,726    52.60%        0.13%
+1.1 (ECO)         +0.990 ns  +0.054 ns  68.3 mW    48,825    52.65%        0.13%
+1.2               +1.074 ns  +0.059 ns  78.9 mW    53,153    53.06%        0.10%
+1.3 (7.407 ns)    +0.083 ns  +0.066 ns  90.1 mW    55,589    53.52%        0.11%
+1.4               +0.908 ns  +0.071 ns  63.1 mW    59,232    54.26%        0.16%
+1.5 base          +0.920 ns  +0.075 ns  66.9 mW    59,928    54.81%        0.10%
+1.5               +0.920 ns  +0.075 ns  66.9 mW    59,928    54.81%        0.10%
+================  =========  =========  =========  ========  ============  ========
+
+Setup is at the slow corner with 5% OCV and hold the least of every mode
+and corner; cells are the placed cells of the routed layout.
+
+7  Not run
 ==========
 
-``make signoff`` of the seven levels from a clean checkout was not run in
-this series, and neither level was signed off with ``--release``.
+No ``--release`` run was made of releases 1.1 to 1.5, since their open
+mutant item fails the release bars.
 The cause of the base's extra 3.8 mW of clock and flop power was not split
 further than by unit and class (section 1). The spare report judges the
 spare flops' clocks in the functional mode only; the scan-shift run is

@@ -58,3 +58,10 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 43,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
 44,sp,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
 45,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
+46,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+46,eco,2488.8x1557.4,signoff,0.990,0.000,0.054,0,0,48825,1188245,52.65,0.13
+46,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
+46,cmb135,2641.4x1651.9,signoff,0.083,0.000,0.066,0,0,55589,1332457,53.52,0.11
+46,lp,2641.4x1651.9,signoff,0.908,0.000,0.071,0,0,59232,1364792,54.26,0.16
+46,sp,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
+46,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10

@@ -1,4 +1,4 @@
-SIGNOFF OPEN maritime_cmb-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+SIGNOFF OPEN maritime_cmb-eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
 
 check          status   items that did not pass
 antenna        pass     
@@ -20,7 +20,7 @@ goals          pass
 grid           pass     
 ir             pass     
 levels         n/a      
-lock           pass     
+lock           n/a      
 lvs            pass     
 macros         pass     
 mutants        open     all
