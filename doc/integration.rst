@@ -396,9 +396,11 @@ The host software must keep to the following rules.
 3. Write a whole set of words before arming, and write no further bank word
    until status word 1 shows the commit armed bit clear. A bank write during
    the copy waits and belongs to the next commit.
-4. Expect a host register write to take effect within 4 slots. The loop
-   gains and the dump shift are taken in epoch slot 1, so a write within two
-   slots of an epoch mark may reach that epoch's program or the next.
+4. Expect an accepted host register write to be stored within 8 slots of
+   the frame's last byte when no other request is held. The loop gains and
+   the dump shift are taken in epoch slot 1, so a write whose last byte
+   arrives within 8 slots before that slot may reach that epoch's program
+   or the next.
 5. Send a frame that was answered not ready again. At most two requests to
    the node can be held at once.
 6. After ``rst_main_n`` every channel is disabled and the host registers hold
@@ -676,11 +678,12 @@ budgets, modes, resets and host rules, and the latency of exactly 2,052
 samples at 4 ``clk_main`` cycles a sample. ``make sp_check_footprint`` and
 ``make spe_check_footprint`` compare the abstract and routed layout of each
 level with release 1.2's. The base's function at the ports is release
-1.4's cycle for cycle. Release 1.5 differs only when an epoch mark ends the
-commit copy right after a flagged channel 3 slot (slots 3, 7 and 11): those
-words now take effect in epoch slot 1 of the new epoch, as channels 0 to 2
-do, where release 1.4 takes them in epoch slot 0. Host software that arms
-a commit with an epoch of NCH slots or fewer sees the change. Every other
+1.4's cycle for cycle. Release 1.5 differs only in the channel 3 case of
+the specification, section 9.3: after an early epoch mark that re-phases
+the sequencer, a flagged channel 3 slot (slots 3, 7 and 11) takes its words
+in epoch slot 1 of the new epoch, as channels 0 to 2 do, where release 1.4
+takes them in epoch slot 0. Host software that arms a commit with an epoch
+of NCH slots or fewer sees the change. Every other
 sequence gives the same samples as release 1.4.
 
 The scan chains hold 1,859 and 1,860 flops each, the 100 spare flops
@@ -785,10 +788,11 @@ are not signed off; release 1.0 stays the last signed-off release of
 ``maritime_cmb``.
 
 ``maritime_cmb`` (releases 1.0 and 1.1) and the speed grade (release 1.3)
-share the channel 3 apply weakness: the apply probe finds the same 12 early
-cases on their engines (``make release_apply_probes``, testbench notes,
-section 10.1). They get no spares and no fix in this release, and host
-software that drives them must not rely on the commit rule of section 9.3
-of the specification for a copy cut by an early epoch mark. Release 1.4
+share the channel 3 apply weakness of the specification, section 9.3: the
+apply probe finds the same 12 early cases on their engines (``make
+release_apply_probes``, testbench notes, section 10.1). They get no spares
+and no fix in this release, and host software that drives them must not
+rely on the commit rule of that section for a copy cut by an early epoch
+mark that re-phases the sequencer. Release 1.4
 stays buildable for a chip that must keep its exact function.
 

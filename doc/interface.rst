@@ -219,7 +219,8 @@ Case                                Outcome
 ==================================  ==========================================================
 register write                      Executed in the first phase 0 or phase 2 cycle of a
                                     running slot, so idle cycles and phases 1 and 3 are
-                                    skipped. It takes effect within 4 slots of the request.
+                                    skipped. An accepted write is stored within 8 slots of
+                                    the frame's last byte when no other request is held.
 register read                       Executed at once. It returns the value of every earlier
                                     write.
 gain *G* stored in slot *n*         DAC samples of slot *n* + 2 onward use the new gain, and
@@ -260,11 +261,12 @@ epoch mark count                    Wraps at 2^32.
 snapshot store overflow             Sticky. Set at the block start whose snapshot is lost and
                                     cleared only by ``rst_main_n``.
 commit armed                        Set at the end of the arm's execute cycle and cleared at
-                                    the commit start. A read after an arm shows it set until
-                                    the commit starts.
-copy in progress, active bank       Copy in progress is set at the commit start and cleared at
-                                    the end of phase 1 of epoch slot NCH. The active bank
-                                    changes at the commit start. After an arm during the copy,
+                                    the edge that ends the commit start cycle. A read after
+                                    an arm, in that cycle included, shows it set.
+copy in progress, active bank       Copy in progress is set at the edge that ends the commit
+                                    start cycle and cleared at the end of phase 1 of epoch
+                                    slot NCH. The active bank changes at the edge that ends
+                                    the commit start cycle. After an arm during the copy,
                                     commit armed and copy in progress are both set.
 regen pending                       Set and cleared as in the specification, section 6.3.
 ==================================  ==========================================================
@@ -403,10 +405,8 @@ for the same inputs.
 Release 1.5 of the twelve-channel block (specification, section 17), with
 its spare cell base, has the ports, frames, commands, ordering, host
 registers, status words and timing of section 8 without change. It differs
-from release 1.4 in one outcome of section 3.2. When an epoch mark ends the
-copy right after a flagged synthetic slot has been copied, that slot's
-words take effect in epoch slot 1 of the new epoch for all four channels
-of an engine. In releases 1.0 to 1.4 channel 3 of each engine (slots 3, 7
-and, in the twelve-channel block, 11) takes them in epoch slot 0, one slot
-before channels 0 to 2.
+from release 1.4 in one outcome of section 3.2: channel 3 of each engine
+follows the commit rule of the specification, section 9.3, after an early
+epoch mark that re-phases the sequencer, where releases 1.0 to 1.4 take its
+words one slot early, in epoch slot 0.
 

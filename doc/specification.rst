@@ -441,18 +441,20 @@ slot *m* therefore equals the tracking engine's prompt replica of slot *m*:
 
 The snapshot store holds four snapshots per satellite. Block starts must be
 such that at most four fall within any 2,049 consecutive slots, which holds
-for any sequence of epochs of 1,024 slots or more. A snapshot is lost when it would be the
-fifth within 2,049 consecutive slots: the sticky overflow bit in status is
-set, a host change that it carried does not set its regen pending bit, and
-the replica is undefined until 2,049 slots after the next snapshot that is
-stored. The replica of a
-live slot before the first slot after ``rst_main_n`` is zero.
+for any sequence of epochs of 1,024 slots or more. A snapshot is lost when
+four stored snapshots already lie in the 2,048 slots before it: the sticky
+overflow bit in status is set, a host change that it carried does not set
+its regen pending bit, and the replica is undefined until 2,049 slots after
+the next snapshot that is stored. A satellite that stays disabled throughout
+adds 0 to it. The replica of a live slot before the first slot after
+``rst_main_n`` is zero.
 
 The regeneration engine shares the tracking code memory. A tracked
 satellite's code words stay in use by regeneration for 2,048 slots after a
 change stops using them. The status bit *regen pending* of a satellite is set
 when host parameters apply to it at a block start, and cleared when
-regeneration has restarted from that block start's snapshot. While it is set
+regeneration has restarted from the snapshot of the last block start at
+which host parameters applied to it. While it is set
 the host must not write the code words that the satellite used before the
 change. The same rule as section 5.2 holds for the words in use.
 
@@ -531,7 +533,7 @@ given in the interface specification.
 A frame whose response bit is set is forwarded unchanged. A burst of fewer
 than twelve bytes is forwarded as received, with its first byte decremented
 when it is non-zero and the second byte does not carry the response bit, and
-is never answered. A frame with a
+is never answered. A burst of one byte is forwarded unchanged. A frame with a
 non-zero hop count is forwarded with the hop count decremented. A frame with
 hop count 0 and the response bit clear is addressed to this node. It leaves
 with the response bit set, the not-ready bit set if it was not accepted, and
@@ -563,7 +565,8 @@ The host writes channel parameters into the standby bank and arms the commit.
 Each write sets the update flag of its channel slot. At the next epoch mark
 the banks swap. In epoch slot *c*, for *c* = 0 to NCH - 1, the commit
 sequencer reads the three words of channel slot *c* from the new active bank,
-writes each into the other bank one cycle later, and holds them in a staging
+writes word 0 into the other bank in phase 3 of epoch slot *c* and words 1
+and 2 in phases 0 and 1 of slot *c* + 1, and holds them in a staging
 register. The standby bank so starts as a copy of the active set.
 
 A synthetic channel slot whose update flag was set applies its words in epoch
@@ -586,9 +589,12 @@ A flagged synthetic slot whose copy was the last before an early epoch mark
 still applies in the second slot after its copy. The slot count carries on
 across the mark, and idle cycles between the copy and the first slot of the
 new epoch are not counted, so the words take effect in epoch slot 1 of the
-new epoch. All four channels of an engine follow this rule from release
-1.5. In releases 1.0 to 1.4 channel 3 of each engine (slots 3, 7 and 11)
-takes them one slot earlier, in epoch slot 0.
+new epoch. In releases 1.0 to 1.4, after an epoch mark that re-phases the
+sequencer (a sync cycle in phase 0, 1 or 2, section 2.3), channel 3 of each
+engine (slots 3, 7 and 11) takes them one slot earlier, in epoch slot 0.
+After an aligned mark (the sync cycle in phase 3) all four channels follow
+the rule in those releases, and from release 1.5 they follow it after
+every mark.
 
 9.4  Code memory access
 -----------------------
@@ -601,8 +607,9 @@ host write and a channel fetch of the same word is free.
 -------------------
 
 The host registers are written and read by ring commands. They change only on
-``clk_main`` edges at which neither divided clock rises, so a write takes
-effect within 4 slots of its request. The registers are listed in the
+``clk_main`` edges at which neither divided clock rises. An accepted write
+is stored within 8 slots of the frame's last byte when no other request is
+held. The registers are listed in the
 interface specification.
 
 10  Combiner and latency
@@ -866,12 +873,14 @@ fix made on that base's layout by metal alone.
 
 The ports, clocks and periods, modes, resets, memories, footprint, latency
 of exactly 2,052 samples and the power goal of at most 71.0 mW are release
-1.4's. The function at the ports differs from release 1.4 only where an
-epoch mark ends the commit copy right after a flagged slot of channel 3.
+1.4's. The function at the ports differs from release 1.4 only in the case of
+section 9.3 in which releases 1.0 to 1.4 apply channel 3's words in epoch
+slot 0.
 
 Each channel engine gains one register. An apply that reaches an engine in
-an idle cycle, when the sequencer has stopped at the early mark, sets it,
-and it is cleared in the first running cycle. While it is set the staged
+an idle cycle, when the sequencer has stopped at a re-phasing early mark,
+sets it, and it is cleared in the first running cycle. While it is set the
+staged
 words are not merged, so channel 3 merges them one slot later than it
 would, in epoch slot 1 of the new epoch, as channels 0 to 2 do. An apply
 that reaches the engine while it runs is merged as before.
