@@ -1730,10 +1730,9 @@ CI_OUT        = $(BUILD)/ci
 CI_CHECKS     = lock,design,bench,coverage,mutants
 ECO_CHECKS    = lock,design,bench,frozen,equiv
 
-# The function groups and the three lanes share the machine's 15 cores at
-# these fixed counts, whatever THREADS says.
-CI_JOBS         = 5
-CI12_JOBS       = 5
+# The three function groups and the four lanes share the machine's 15 cores
+# at these fixed counts, whatever THREADS says.
+CI_JOBS         = 4
 CI_THREADS      = 4
 CI_SIDE_THREADS = 1
 CI12_THREADS    = 2
@@ -1760,8 +1759,8 @@ eco_function: eco_finish eco_synth $(BUILD)/finish/$(DESIGN_TOP).def
 # time. It fails if any step failed.
 ci:
 	signoff lock
-	@MAKE="$(MAKE)" CI_OUT=$(CI_OUT) DESIGN_TOP=$(DESIGN_TOP) CMB12_TOP=$(CMB12_TOP) \
-	  CI_CHECKS=$(CI_CHECKS) CI_JOBS=$(CI_JOBS) CI12_JOBS=$(CI12_JOBS) CI_THREADS=$(CI_THREADS) \
+	@MAKE="$(MAKE)" CI_OUT=$(CI_OUT) DESIGN_TOP=$(DESIGN_TOP) \
+	  CI_CHECKS=$(CI_CHECKS) CI_JOBS=$(CI_JOBS) CI_THREADS=$(CI_THREADS) \
 	  CI_SIDE_THREADS=$(CI_SIDE_THREADS) CI12_THREADS=$(CI12_THREADS) bash scripts/ci_run.sh
 
 clean:

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci_run.sh : the steps of make ci, in five lanes
+# ci_run.sh : the steps of make ci, in lanes
 # ============================================================================
 #
 # Called by the ci target of the Makefile, which sets the variables below.
 #
-#   function group  the sign-off command's lock, design, bench, coverage and
-#                   mutant checks, in the background at CI_JOBS jobs, and
-#                   the same group of the derivative at CI12_JOBS jobs
+#   function groups the sign-off command's lock, design, bench, coverage and
+#                   mutant checks on the RTL of each hand-off (releases 1.1,
+#                   1.3 and 1.5), in the background at CI_JOBS jobs each
 #   start           synthesis to scan stitching, and the ECO's patched copy,
 #                   in turn at CI_THREADS threads
 #   layout lane     routing and hand-off of release 1.0, the release 1.1 ECO
@@ -37,8 +37,7 @@
 
 set -u
 
-for name in MAKE CI_OUT DESIGN_TOP CMB12_TOP CI_CHECKS CI_JOBS CI12_JOBS CI_THREADS CI_SIDE_THREADS \
-            CI12_THREADS; do
+for name in MAKE CI_OUT DESIGN_TOP CI_CHECKS CI_JOBS CI_THREADS CI_SIDE_THREADS CI12_THREADS; do
   if [[ -z "${!name:-}" ]]; then
     echo "ci_run.sh: $name is not set" >&2
     exit 2
@@ -58,6 +57,14 @@ LP_STEPS=(lp_scan_stitch lp_check_flow lp_check_flow_bad lp_check_floorplan lp_c
           lp_equiv lp_early_signoff)
 SP_STEPS=(sp_scan_stitch sp_check_flow sp_check_flow_bad sp_check_floorplan sp_check_floorplan_bad
           sp_spare_report_placed sp_spare_report_placed_bad sp_equiv sp_early_signoff)
+
+# The function groups: name, the target that builds the release's patched
+# copy, its sign-off configuration and its title.
+FUNCTION_GROUPS=(
+  "function11 eco_source signoff/maritime_cmb_eco.toml release_1.1"
+  "function13 cmb135_source signoff/maritime_cmb12_135.toml release_1.3"
+  "function15 spe_source signoff/maritime_cmb12_sp-eco.toml release_1.5"
+)
 
 mkdir -p "$CI_OUT"
 rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
@@ -99,19 +106,22 @@ function_group() {
     exit $status ) &
 }
 
-function_group function "signoff/$DESIGN_TOP.toml" "$CI_JOBS"
-function_pid=$!
-cmb12_pid=
-if step cmb12_source 1 > /dev/null; then
-  function_group function12 "signoff/$CMB12_TOP.toml" "$CI12_JOBS"
-  cmb12_pid=$!
-fi
-echo "function groups ($CI_CHECKS) in the background, -j $CI_JOBS and -j $CI12_JOBS"
+SOURCE_STEPS=(cmb12_source)
+declare -A group_pid
+for entry in "${FUNCTION_GROUPS[@]}"; do
+  read -r name source config title <<< "$entry"
+  [[ " ${START_STEPS[*]} " == *" $source "* ]] || SOURCE_STEPS+=("$source")
+  if step "$source" 1 > /dev/null; then
+    function_group "$name" "$config" "$CI_JOBS"
+    group_pid[$name]=$!
+  fi
+done
+echo "function groups ($CI_CHECKS) of releases 1.1, 1.3 and 1.5 in the background, -j $CI_JOBS each"
 echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS, derivative at $CI12_THREADS"
 
 flow_status=0
 cmb12_lane_pid=
-if [[ -n $cmb12_pid ]]; then
+if step cmb12_source 1 > /dev/null; then
   lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" &
   cmb12_lane_pid=$!
 fi
@@ -141,17 +151,19 @@ fi
 wait $spare_lane_pid || flow_status=1
 flow_time=$(($(date +%s) - start))
 
-wait $function_pid
-function_status=$?
-function12_status=1
-if [[ -n $cmb12_pid ]]; then
-  wait $cmb12_pid
-  function12_status=$?
-fi
+declare -A group_status
+for entry in "${FUNCTION_GROUPS[@]}"; do
+  read -r name source config title <<< "$entry"
+  group_status[$name]=1
+  if [[ -n ${group_pid[$name]:-} ]]; then
+    wait "${group_pid[$name]}"
+    group_status[$name]=$?
+  fi
+done
 
 echo "steps:"
 passed=0 failed=0 missing=0
-for name in cmb12_source "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
+for name in "${SOURCE_STEPS[@]}" "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
             "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" \
             "${SP_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
@@ -180,8 +192,12 @@ group_verdict() {
   tail -n 1 "$CI_OUT/$name.txt"
 }
 
-group_verdict function "$function_status" "function group"
-group_verdict function12 "$function12_status" "derivative function"
+function_status=0
+for entry in "${FUNCTION_GROUPS[@]}"; do
+  read -r name source config title <<< "$entry"
+  group_verdict "$name" "${group_status[$name]}" "function, ${title/_/ }"
+  [[ ${group_status[$name]} -eq 0 ]] || function_status=1
+done
 echo "ci: flow $flow_time s, wall $(($(date +%s) - start)) s"
 echo "ci: $passed passed, $failed failed, $missing not run (each function group counted as one step)"
-[[ $flow_status -eq 0 && $function_status -eq 0 && $function12_status -eq 0 ]]
+[[ $flow_status -eq 0 && $function_status -eq 0 ]]
