@@ -1728,7 +1728,7 @@ signoff:
 
 CI_OUT        = $(BUILD)/ci
 CI_CHECKS     = lock,design,bench,coverage,mutants
-ECO_CHECKS    = lock,design,bench,frozen,equiv
+ECO_CHECKS    = lock,design,frozen,equiv
 
 # The three function groups and the four lanes share the machine's 15 cores
 # at these fixed counts, whatever THREADS says.
@@ -1744,8 +1744,8 @@ early_signoff: $(PLACED_DEF)
 	  -j $(THREADS)
 
 # The ECO of release 1.1 on the routed layout: its constraints, and its
-# patched bench, frozen layout and equivalence with the patched RTL's
-# synthesis.
+# frozen layout and equivalence with the patched RTL's synthesis. Its bench
+# runs in release 1.1's function group.
 eco_early_signoff: eco_finish
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --early $(ECO_FINISH)/$(DESIGN_TOP).def \
 	  --out $(CI_OUT)/eco_early -j $(THREADS)

@@ -17,7 +17,8 @@
 #                   ECO's synthesis and the proof of mutant survivor 9 with
 #                   its bad case, at CI_SIDE_THREADS threads; then,
 #                   once the layout lane has made the ECO, the ECO's
-#                   function group
+#                   frozen-layout and equivalence checks (its bench runs in
+#                   release 1.1's function group)
 #   derivative lane the derivative's, the speed grade's and then the power
 #                   recovery's synthesis to scan stitching, flow and
 #                   floorplan checks with their bad cases, equivalence and
@@ -71,11 +72,13 @@ rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
 start=$(date +%s)
 
 # step NAME THREADS: runs one make target, writes NAME.verdict as
-# "NAME VERDICT SECONDS" and returns the target's status.
+# "NAME VERDICT SECONDS" and returns the target's status. The steps run at a
+# lower priority than the function groups, whose simulator builds are the
+# longest chain of the run.
 step() {
   local name=$1 threads=$2 begin status verdict
   begin=$(date +%s)
-  "$MAKE" --no-print-directory "$name" THREADS="$threads" > "$CI_OUT/$name.txt" 2>&1
+  nice -n 10 "$MAKE" --no-print-directory "$name" THREADS="$threads" > "$CI_OUT/$name.txt" 2>&1
   status=$?
   verdict=pass
   [[ $status -eq 0 ]] || verdict=FAIL
