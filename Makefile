@@ -1456,6 +1456,197 @@ spe_%: $(SPE_DESIGN) $(SP_DESIGN)
 	@$(SPE_MAKE) $*
 
 # ----------------------------------------------------------------------------
+# Release 1.6: the mends of the three hand-offs
+# ----------------------------------------------------------------------------
+
+# The mends in fixes/ go onto the RTL and bench of each hand-off: release 1.1
+# of maritime_cmb, and releases 1.3 (135 MHz) and 1.5 (117.5 MHz) of
+# maritime_cmb12. fixes/engine/ holds the released channel engine's part,
+# fixes/engine_lp/ the held-slot engine's, and fixes/bench/ the tests, which
+# serve the two-engine and the three-engine bench alike. Each
+# level is laid out anew in a build folder of its own, and every target of
+# this Makefile runs on them as fix_TARGET, fix135_TARGET and fixsp_TARGET.
+FIX_COMMON      = $(sort $(wildcard fixes/*.patch))
+FIX_ENGINE      = $(sort $(wildcard fixes/engine/*.patch))
+FIX_ENGINE_LP   = $(sort $(wildcard fixes/engine_lp/*.patch))
+FIX_BENCH       = $(sort $(wildcard fixes/bench/*.patch))
+
+# fix_source_rules name, folder, patches, design arguments: the patched copy
+# of a level and its design description
+define fix_source_rules
+$(2)/source/inputs.sha256: FORCE
+	@mkdir -p $(2)/source
+	@$$(HASH) $$@ design.json $$(RTL_FILES) $$(BENCH_FILES) $(3) $(filter %.mk %.tcl %.txt %.sdc,$(4)) \
+	  scripts/eco_design.py -- "DESIGN_ARGUMENTS=$(4)"
+
+$(2)/design.json: $(2)/source/inputs.sha256
+	@test -n "$(strip $(FIX_COMMON))" || (echo "$(1): no patches in fixes/"; exit 1)
+	@rm -rf $(2)/source/rtl $(2)/source/tb $(2)/source/design.json $$@
+	@cp -r rtl tb design.json $(2)/source/
+	@for patch in $(3); do \
+	  echo "$(1): $$$$patch"; patch -p1 -s --no-backup-if-mismatch -d $(2)/source < $$$$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(2)/source/design.json $(2)/source $(4) > $$@.tmp && mv $$@.tmp $$@
+
+$(1)_source: $(2)/design.json
+endef
+
+# Release 1.6 of maritime_cmb: release 1.1's patches, the clocking patch of
+# release 1.3 and the mends, on release 1.0's outline.
+FIX_LEVEL       = maritime_cmb-fix
+FIX_DIR         = $(BUILD)/fix
+FIX_SOURCE      = $(FIX_DIR)/source
+FIX_DESIGN      = $(FIX_DIR)/design.json
+FIX_SETTINGS    = flow/maritime_cmb_fix.mk
+FIX_PATCHES     = $(ECO_PATCHES) $(CMB135_ASSERTION_PATCH) $(FIX_COMMON) $(FIX_ENGINE) $(FIX_BENCH)
+FIX_RTL         = $(subst $(ECO_SOURCE)/,$(FIX_SOURCE)/,$(ECO_RTL))
+FIX_MAKE        = $(MAKE) --no-print-directory SETTINGS=$(FIX_SETTINGS) BUILD=$(FIX_DIR) \
+                  RTL_FILES="$(FIX_RTL)" TB_DIR=$(FIX_SOURCE)/tb \
+                  GATE_SOURCE=$(FIX_SOURCE) GATE_DESIGN=$(FIX_DESIGN) GATE_DIR=$(FIX_DIR) \
+                  REPORTS_DIR=runs/reports/fix PICTURE_DIR=runs/fix \
+                  CROSSING_BESIDE=runs/reports/crossing_report.txt
+
+# Release 1.6 of the speed grade: release 1.3's patches and the mends.
+FIX135_LEVEL    = maritime_cmb12_135-fix
+FIX135_DIR      = $(BUILD)/fix135
+FIX135_SOURCE   = $(FIX135_DIR)/source
+FIX135_DESIGN   = $(FIX135_DIR)/design.json
+FIX135_SETTINGS = flow/maritime_cmb12_135_fix.mk
+FIX135_PATCHES  = $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_PATCHES) $(FIX_COMMON) $(FIX_ENGINE) $(FIX_BENCH)
+FIX135_RTL      = $(subst $(CMB12_SOURCE)/,$(FIX135_SOURCE)/,$(CMB12_RTL))
+FIX135_MAKE     = $(MAKE) --no-print-directory SETTINGS=$(FIX135_SETTINGS) BUILD=$(FIX135_DIR) \
+                  RTL_FILES="$(FIX135_RTL)" TB_DIR=$(FIX135_SOURCE)/tb \
+                  GATE_SOURCE=$(FIX135_SOURCE) GATE_DESIGN=$(FIX135_DESIGN) GATE_DIR=$(FIX135_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/fix135 PICTURE_DIR=runs/fix135 \
+                  CLOCK_BAD_CASE=$(CMB135_CASES)/clock_memory_lag.tcl \
+                  CROSS_BAD_CASE=$(CMB135_CASES)/crossing_unexplained.sdc \
+                  CROSSING_BESIDE=runs/reports/cmb135/crossing_report.txt
+
+# Release 1.6 of maritime_cmb12 at 117.5 MHz: release 1.5's patches and the
+# mends, laid out with the spare clusters of release 1.5's base.
+FIXSP_LEVEL     = maritime_cmb12_sp-fix
+FIXSP_DIR       = $(BUILD)/fixsp
+FIXSP_SOURCE    = $(FIXSP_DIR)/source
+FIXSP_DESIGN    = $(FIXSP_DIR)/design.json
+FIXSP_SETTINGS  = flow/maritime_cmb12_sp_fix.mk
+FIXSP_PATCHES   = $(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(SPE_PATCHES) \
+                  $(FIX_COMMON) $(FIX_ENGINE_LP) $(FIX_BENCH)
+FIXSP_RTL       = $(subst $(CMB12_SOURCE)/,$(FIXSP_SOURCE)/,$(CMB12_RTL))
+FIXSP_MAKE      = $(MAKE) --no-print-directory SETTINGS=$(FIXSP_SETTINGS) BUILD=$(FIXSP_DIR) \
+                  RTL_FILES="$(FIXSP_RTL)" TB_DIR=$(FIXSP_SOURCE)/tb \
+                  GATE_SOURCE=$(FIXSP_SOURCE) GATE_DESIGN=$(FIXSP_DESIGN) GATE_DIR=$(FIXSP_DIR) \
+                  SCAN_BAD_CASE=$(CMB12_CASES)/scan_shift_bad.v RESET_BAD_CASE=$(CMB12_CASES)/reset_state_bad.v \
+                  HANDOFF_CASE_DIR=$(CMB135_CASES) REPORTS_DIR=runs/reports/fixsp PICTURE_DIR=runs/fixsp \
+                  ENGINE_GATE_CASE=$(LP_CASES)/engine_gate_stuck.patch \
+                  CROSSING_BESIDE=runs/reports/sp/crossing_report.txt
+
+.PHONY: fix_source fix135_source fixsp_source
+
+$(eval $(call fix_source_rules,fix,$(FIX_DIR),$(FIX_PATCHES),--flow-config $(FIX_SETTINGS) --flow-sdc constraints/func.sdc))
+$(eval $(call fix_source_rules,fix135,$(FIX135_DIR),$(FIX135_PATCHES),--top $(CMB12_TOP) --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --periods $(CMB135_PERIODS) --flow-config $(FIX135_SETTINGS) --flow-sdc constraints/func_135.sdc))
+$(eval $(call fix_source_rules,fixsp,$(FIXSP_DIR),$(FIXSP_PATCHES),--top $(CMB12_TOP) --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --flow-config $(FIXSP_SETTINGS) --flow-sdc constraints/func.sdc))
+
+# The bench with the mends' tests on the released RTL of each hand-off, in
+# copies of their own. Each case of FIX_RELEASED_CASES names a level, a run
+# of its bench and a line; the run must fail on the released RTL with that
+# line in its log, and passes in the level's own bench check.
+FIX_RELEASED_DIR   = $(BUILD)/fix_released
+FIX_RELEASED_CASES = tests/cases/fixes/released_runs.txt
+
+$(eval $(call fix_source_rules,released_fix,$(FIX_RELEASED_DIR)/fix,$(ECO_PATCHES) $(FIX_BENCH),))
+$(eval $(call fix_source_rules,released_fix135,$(FIX_RELEASED_DIR)/fix135,$(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_PATCHES) $(FIX_BENCH),--top $(CMB12_TOP) --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS) --periods $(CMB135_PERIODS)))
+$(eval $(call fix_source_rules,released_fixsp,$(FIX_RELEASED_DIR)/fixsp,$(ECO_PATCHES) $(CMB12_PATCHES) $(CMB135_ASSERTION_PATCH) $(LP_PATCHES) $(SPE_PATCHES) $(FIX_BENCH),--top $(CMB12_TOP) --rename $(CMB12_RENAME) --plusargs $(CMB12_RUNS)))
+
+# bench_run design description, run name, folder: one run of a copy's bench
+# at the description's clk_main period
+bench_run = rm -rf $(3) && mkdir -p $(3) && \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+    $(1) > $(3)/design.f && \
+  { printf '%s\n' $(GATE_MODELS); cat $(3)/design.f; } > $(3)/files.f && \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    runs = [run.split() for run in d["bench"]["plusargs"] if "+test=" + sys.argv[2] in run.split()]; \
+    periods = [clock["period_ns"] for clock in d["clocks"] if clock["port"] == "clk_main"]; \
+    sys.exit("bench_run: not one run " + sys.argv[2]) if len(runs) != 1 else None; \
+    print("\n".join([arg for arg in runs[0] if not arg.startswith("+verilator")] + ["+period_ns=%s" % periods[0]]))' \
+    $(1) $(2) > $(3)/plusargs.f && \
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(1) > $(3)/top.txt && \
+  $(call sim_gate,$(3)/files.f,$$(cat $(3)/top.txt),$$(sed -n 's/^+seed=//p' $(3)/plusargs.f),$(3)/plusargs.f) \
+    > $(3)/sim.txt 2>&1 && \
+  tail -1 $(3)/sim.txt | grep -q '^BENCH PASS'
+
+.PHONY: fix_tests_released
+
+fix_tests_released: released_fix_source released_fix135_source released_fixsp_source
+	@test -s $(FIX_RELEASED_CASES) || { echo "fix_tests_released: no cases in $(FIX_RELEASED_CASES)"; exit 1; }
+	@status=0; count=0; \
+	while read -r level run expected; do \
+	  case "$$level" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  folder=$(FIX_RELEASED_DIR)/runs/$$level-$$run; \
+	  if $(call bench_run,$(FIX_RELEASED_DIR)/$$level/design.json,$$run,$$folder); then \
+	    echo "FAIL  $$level $$run passed on the released RTL: $$folder/sim.txt"; status=1; \
+	  elif ! grep -q -F -- "$$expected" $$folder/sim.txt; then \
+	    echo "FAIL  $$level $$run failed, but not on '$$expected': $$folder/sim.txt"; status=1; \
+	  else \
+	    echo "pass  $$level $$run failed on the released RTL at: $$(grep -m1 -F -- "$$expected" $$folder/sim.txt)"; \
+	  fi; \
+	done < $(FIX_RELEASED_CASES); \
+	echo "fix_tests_released: $$count cases"; \
+	exit $$status
+
+# The memory control bench of the mends' tests (tb/tb_memory_controls.sv)
+# reads the control pins of the banks and code memories inside the design
+# while rst_main_n falls at several points of a clk_main cycle, and fails
+# when one changes between clock edges. The sign-off command's benches may
+# not reach inside the design, so it runs here, on a level's copy. Its bad
+# case is the same bench on the level's released RTL, which must fail on
+# the line that the case file expects.
+MEMORY_BENCH     = tb_memory_controls
+MEMORY_RELEASED ?=
+MEMORY_CASE      = tests/cases/fixes/memory_controls_released.txt
+
+# memory_controls_run design description, folder
+memory_controls_run = rm -rf $(2) && mkdir -p $(2) && \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("+define+CMB_TOP=" + d["top"]); \
+    print("\n".join(d["files"]))' $(1) > $(2)/design.f && \
+  { printf '%s\n' $(GATE_MODELS); cat $(2)/design.f; \
+    dirname $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' $(1)) | \
+      sed 's|$$|/$(MEMORY_BENCH).sv|'; } > $(2)/files.f && \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print("+period_ns=%s" % [clock["period_ns"] for clock in d["clocks"] if clock["port"] == "clk_main"][0])' \
+    $(1) > $(2)/plusargs.f && \
+  $(call sim_gate,$(2)/files.f,$(MEMORY_BENCH),1,$(2)/plusargs.f) > $(2)/sim.txt 2>&1 && \
+  tail -1 $(2)/sim.txt | grep -q '^BENCH PASS'
+
+.PHONY: memory_controls memory_controls_bad
+
+memory_controls: $(GATE_DESIGN)
+	@$(call memory_controls_run,$(GATE_DESIGN),$(GATE_DIR)/memory_controls); status=$$?; \
+	  grep -E 'FAIL|BENCH (PASS|FAIL)' $(GATE_DIR)/memory_controls/sim.txt | tail -4; exit $$status
+
+memory_controls_bad: $(MEMORY_RELEASED)
+	@test -n "$(MEMORY_RELEASED)" || { echo "memory_controls_bad: MEMORY_RELEASED is needed"; exit 1; }
+	@check=$$(sed -n 's/^# expect: *//p' $(MEMORY_CASE)); \
+	log=$(GATE_DIR)/memory_controls_bad/sim.txt; \
+	if $(call memory_controls_run,$(MEMORY_RELEASED),$(GATE_DIR)/memory_controls_bad); then \
+	  echo "memory_controls passed the released RTL: $$log"; exit 1; \
+	elif [ -z "$$check" ] || ! grep -q -F -- "$$check" $$log; then \
+	  echo "memory_controls did not refuse the released RTL on '$$check': $$log"; exit 1; \
+	fi; \
+	grep -m 3 -F -- "$$check" $$log; \
+	echo "memory_controls refused the released RTL, as it must"
+
+fix_%: $(FIX_DESIGN)
+	@$(FIX_MAKE) $*
+
+fix135_%: $(FIX135_DESIGN)
+	@$(FIX135_MAKE) $*
+
+fixsp_%: $(FIXSP_DESIGN)
+	@$(FIXSP_MAKE) $*
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -1466,6 +1657,9 @@ CMB135_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
 SP_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
 SPE_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+FIX_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+FIX135_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FIXSP_SIGNOFF_FLAGS  ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS           = scan_shift reset_state clock_report crossing_report check_floorplan_routed \
                        handoff_check
 OWN_BAD_CHECKS       = scan_shift_bad reset_state_bad clock_report_bad crossing_report_bad \
@@ -1484,7 +1678,7 @@ LP_OWN_CHECKS        = $(OWN_CHECKS) sram_report check_footprint engine_gate slo
 SP_OWN_CHECKS        = $(LP_OWN_CHECKS) spare_report spare_report_bad
 SPE_OWN_CHECKS       = $(SP_OWN_CHECKS)
 
-# The five levels are signed off at most LEVEL_SLOTS side by side, each
+# The levels are signed off at most LEVEL_SLOTS side by side, each
 # level with this many cores for the sign-off command and its own checks, so
 # that memory stays within the machine's. The layouts are built first, at
 # THREADS, since the router repeats a run exactly only at a fixed count.
@@ -1658,9 +1852,131 @@ ownspe_power_split ownspe_power_split_bad:
 ownspe_%:
 	@$(SPE_MAKE) $*
 
-# Release 1.0's database, the ECO of release 1.1 on it, the derivative, its
-# speed grade and its power recovery are built, and the five levels are then
-# signed off, each with its own checks, in the order of SIGNOFF_LEVELS: a
+# ----------------------------------------------------------------------------
+# Release 1.6: own checks
+# ----------------------------------------------------------------------------
+
+# Each level of release 1.6 runs the own checks of the release it mends, the
+# memory control bench with the level's released RTL as its bad case, and
+# the apply probe of the fixed engines with an engine that applies the
+# listed channel 3 cases early as its bad case. maritime_cmb adds the resets
+# run with its bad case and the runs of the new tests on the released RTL.
+FIX_OWN_CHECKS    = $(OWN_CHECKS) engine_gate survivor_proof reset_run memory_controls apply_probe \
+                    tests_released $(OWN_BAD_CHECKS) engine_gate_bad survivor_proof_bad reset_run_bad \
+                    memory_controls_bad apply_probe_bad
+FIX135_OWN_CHECKS = $(CMB135_OWN_CHECKS) memory_controls apply_probe memory_controls_bad apply_probe_bad
+FIXSP_OWN_CHECKS  = $(SP_OWN_CHECKS) memory_controls memory_controls_bad
+FIX_RESET_CASE    = tests/cases/fixes/reset_assertion_released.txt
+
+# fix_reset_rules prefix, folder, source, design: the resets run of a copy
+# and its bad case, the copy without the clocking patch
+define fix_reset_rules
+$(1)reset_run: CMB135_DESIGN = $(4)
+$(1)reset_run: $(4)
+	@$$(call cmb135_reset_run_in,$(3),$(2)/reset_run); status=$$$$?; \
+	  tr '\n' ' ' < $(2)/reset_run/plusargs.f; echo; \
+	  grep -h -E '^FIGURE|BENCH (PASS|FAIL)|\] FAIL ' $(2)/reset_run/sim.txt 2>/dev/null | head -8; \
+	  test $$$$status -eq 0 || echo "reset_run failed: $(2)/reset_run/sim.txt"; exit $$$$status
+
+$(1)reset_run_bad: CMB135_DESIGN = $(4)
+$(1)reset_run_bad: $(4)
+	@rm -rf $(2)/reset_run_case && cp -r $(3) $(2)/reset_run_case
+	@patch -R -f -p1 -s -d $(2)/reset_run_case < $$(CMB135_ASSERTION_PATCH)
+	@check=$$$$(sed -n 's/^# expect: *//p' $$(FIX_RESET_CASE)); \
+	log=$(2)/reset_run_bad/sim.txt; \
+	if $$(call cmb135_reset_run_in,$(2)/reset_run_case,$(2)/reset_run_bad); then \
+	  echo "reset_run passed the released assertion: $(2)/reset_run_bad"; exit 1; \
+	elif [ -z "$$$$check" ] || ! grep -q -F "$$$$check" $$$$log 2>/dev/null; then \
+	  echo "reset_run did not refuse the released assertion on '$$$$check': $(2)/reset_run_bad"; exit 1; \
+	fi; \
+	echo "reset_run failed the released clocking unit at $$$$check, the clk_qtr period check"
+endef
+
+$(eval $(call fix_reset_rules,ownfix_,$(FIX_DIR),$(FIX_SOURCE),$(FIX_DESIGN)))
+$(eval $(call fix_reset_rules,ownfix135_,$(FIX135_DIR),$(FIX135_SOURCE),$(FIX135_DESIGN)))
+
+ownfix_survivor_proof ownfix_survivor_proof_bad: $(FIX_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownfix_%,%,$@) SURVIVOR_DIR=$(FIX_DIR) \
+	  SURVIVOR_DESIGN=$(FIX_DESIGN) SURVIVOR_SOURCE=$(FIX_SOURCE)/rtl/cmb_combiner.sv
+
+ownfix_memory_controls_bad: released_fix_source
+	@$(FIX_MAKE) memory_controls_bad MEMORY_RELEASED=$(FIX_RELEASED_DIR)/fix/design.json
+
+ownfix_apply_probe: $(FIX_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe FIXED_SOURCE=$(FIX_SOURCE) FIXED_DIR=$(FIX_DIR) THREADS=1
+
+ownfix_apply_probe_bad: $(FIX_DESIGN) $(CMB12_DESIGN) $(LP_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe_bad UNFIXED_SOURCE=$(LP_SOURCE) FIXED_DIR=$(FIX_DIR) THREADS=1
+
+ownfix_tests_released:
+	@$(MAKE) --no-print-directory fix_tests_released THREADS=1
+
+ownfix_%:
+	@$(FIX_MAKE) $*
+
+ownfix135_sram_report:
+	@$(FIX135_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+ownfix135_check_footprint ownfix135_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(FIX135_MAKE) $(patsubst ownfix135_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+ownfix135_survivor_proof ownfix135_survivor_proof_bad: $(FIX135_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownfix135_%,%,$@) SURVIVOR_DIR=$(FIX135_DIR) \
+	  SURVIVOR_DESIGN=$(FIX135_DESIGN) SURVIVOR_SOURCE=$(FIX135_SOURCE)/rtl/cmb_combiner.sv
+
+ownfix135_memory_controls_bad: released_fix135_source
+	@$(FIX135_MAKE) memory_controls_bad MEMORY_RELEASED=$(FIX_RELEASED_DIR)/fix135/design.json
+
+ownfix135_apply_probe: $(FIX135_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe FIXED_SOURCE=$(FIX135_SOURCE) FIXED_DIR=$(FIX135_DIR) THREADS=1
+
+ownfix135_apply_probe_bad: $(FIX135_DESIGN) $(CMB12_DESIGN) $(LP_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe_bad UNFIXED_SOURCE=$(LP_SOURCE) FIXED_DIR=$(FIX135_DIR) THREADS=1
+
+ownfix135_%:
+	@$(FIX135_MAKE) $*
+
+ownfixsp_sram_report:
+	@$(FIXSP_MAKE) sram_report RUN="$(or $(RUN),of make signoff)"
+
+ownfixsp_spare_report:
+	@$(FIXSP_MAKE) spare_report RUN="$(or $(RUN),of make signoff)"
+
+ownfixsp_check_footprint ownfixsp_check_footprint_bad: $(CMB12_DIR)/finish/$(CMB12_TOP).lef
+	@$(FIXSP_MAKE) $(patsubst ownfixsp_%,%,$@) FOOTPRINT_LEF=$(CMB12_DIR)/finish/$(CMB12_TOP).lef \
+	  FOOTPRINT_DEF=$(CMB12_DIR)/finish/$(CMB12_TOP).def
+
+ownfixsp_survivor_proof ownfixsp_survivor_proof_bad: $(FIXSP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownfixsp_%,%,$@) SURVIVOR_DIR=$(FIXSP_DIR) \
+	  SURVIVOR_DESIGN=$(FIXSP_DESIGN) SURVIVOR_SOURCE=$(FIXSP_SOURCE)/rtl/cmb_combiner.sv
+
+ownfixsp_memory_controls_bad: released_fixsp_source
+	@$(FIXSP_MAKE) memory_controls_bad MEMORY_RELEASED=$(FIX_RELEASED_DIR)/fixsp/design.json
+
+ownfixsp_apply_probe: $(FIXSP_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe FIXED_SOURCE=$(FIXSP_SOURCE) FIXED_DIR=$(FIXSP_DIR) THREADS=1
+
+ownfixsp_apply_probe_bad: $(FIXSP_DESIGN) $(CMB12_DESIGN) $(LP_DESIGN)
+	@$(MAKE) --no-print-directory fixed_apply_probe_bad UNFIXED_SOURCE=$(LP_SOURCE) FIXED_DIR=$(FIXSP_DIR) THREADS=1
+
+ownfixsp_slot_gates ownfixsp_slot_gates_bad: $(FIXSP_DESIGN) $(CMB12_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownfixsp_%,lp_%,$@) LP_DIR=$(FIXSP_DIR) LP_SOURCE=$(FIXSP_SOURCE) THREADS=1
+
+ownfixsp_slot_gates_held ownfixsp_slot_gates_held_bad: $(FIXSP_DESIGN)
+	@$(MAKE) --no-print-directory $(patsubst ownfixsp_%,%,$@) HELD_SOURCE=$(FIXSP_SOURCE) HELD_DESIGN=$(FIXSP_DESIGN) \
+	  HELD_DIR=$(FIXSP_DIR)/slot_gates_held THREADS=1
+
+ownfixsp_power_split ownfixsp_power_split_bad:
+	@$(MAKE) --no-print-directory $(patsubst ownfixsp_%,%,$@) POWER_SPLIT_DIR=$(SIGNOFF_DIR)/fixsp \
+	  POWER_SPLIT_OUT=$(FIXSP_DIR)/own/power_split.txt OWN_DIR=$(FIXSP_DIR)/own
+
+ownfixsp_%:
+	@$(FIXSP_MAKE) $*
+
+# The databases of releases 1.0, 1.2, 1.3 and 1.4 and of the three levels of
+# release 1.6 are built, and the seven levels are then signed off, each with
+# its own checks, in the order of SIGNOFF_LEVELS: a
 # level starts as soon as one of the LEVEL_SLOTS runs before it ends. The
 # levels' lines are printed once all have ended. A run that moves the
 # recorded figures takes SIGNOFF_FLAGS=--record.
@@ -1673,8 +1989,11 @@ level_cmb135 = $(call signoff_level,$(CMB135_LEVEL),$(SIGNOFF_DIR)/cmb135,$(CMB1
 level_lp     = $(call signoff_level,$(LP_LEVEL),$(SIGNOFF_DIR)/lp,$(LP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownlp_,$(LP_DIR)/own,runs/signoff/lp,$(LP_OWN_CHECKS))
 level_sp     = $(call signoff_level,$(SP_LEVEL),$(SIGNOFF_DIR)/sp,$(SP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownsp_,$(SP_DIR)/own,runs/signoff/sp,$(SP_OWN_CHECKS))
 level_spe    = $(call signoff_level,$(SPE_LEVEL),$(SIGNOFF_DIR)/spe,$(SPE_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownspe_,$(SPE_DIR)/own,runs/signoff/spe,$(SPE_OWN_CHECKS))
+level_fix    = $(call signoff_level,$(FIX_LEVEL),$(SIGNOFF_DIR)/fix,$(FIX_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownfix_,$(FIX_DIR)/own,runs/signoff/fix,$(FIX_OWN_CHECKS))
+level_fix135 = $(call signoff_level,$(FIX135_LEVEL),$(SIGNOFF_DIR)/fix135,$(FIX135_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownfix135_,$(FIX135_DIR)/own,runs/signoff/fix135,$(FIX135_OWN_CHECKS))
+level_fixsp  = $(call signoff_level,$(FIXSP_LEVEL),$(SIGNOFF_DIR)/fixsp,$(FIXSP_SIGNOFF_FLAGS),$(LEVEL_MAKE) ownfixsp_,$(FIXSP_DIR)/own,runs/signoff/fixsp,$(FIXSP_OWN_CHECKS))
 
-SIGNOFF_LEVELS = lp sp spe full cmb135 eco cmb12
+SIGNOFF_LEVELS = fixsp fix135 fix lp full cmb135 cmb12
 
 # signoff_pool levels; each level leaves its exit status in a file of its own
 define signoff_pool
@@ -1703,12 +2022,18 @@ signoff: SHELL := /bin/bash
 
 signoff:
 	$(MAKE) handoff
-	$(MAKE) eco_handoff
 	$(MAKE) cmb12_handoff
 	$(MAKE) cmb135_handoff
 	$(MAKE) lp_handoff
-	$(MAKE) sp_handoff
-	$(MAKE) spe_synth spe_handoff
+	$(MAKE) fix_handoff
+	$(MAKE) fix135_handoff
+	$(MAKE) fixsp_handoff
+	$(MAKE) signoff_levels
+
+# The levels of SIGNOFF_LEVELS alone, on views that are already built.
+signoff_levels: SHELL := /bin/bash
+
+signoff_levels:
 	@if ps -eo args | grep '^[^ ]*python[^ ]* .*[s]ignoff run' | grep -v -e '--only' -e '--early' | \
 	    grep -o 'signoff run.*'; then \
 	  echo "another whole sign-off run is going on; wait for it"; exit 1; \
