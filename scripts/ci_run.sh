@@ -6,31 +6,26 @@
 # Called by the ci target of the Makefile, which sets the variables below.
 #
 #   function groups the sign-off command's lock, design, bench, coverage and
-#                   mutant checks on the RTL of each hand-off (releases 1.1,
-#                   1.3 and 1.5), in the background at CI_JOBS jobs each
-#   start           synthesis to scan stitching, and the ECO's patched copy,
-#                   in turn at CI_THREADS threads
-#   layout lane     routing and hand-off of release 1.0, the release 1.1 ECO
-#                   on it and the ECO's early sign-off, at CI_THREADS threads
-#   check lane      the flow and floorplan checks and their bad cases,
-#                   equivalence and early sign-off of the placed design, the
-#                   ECO's synthesis and the proof of mutant survivor 9 with
-#                   its bad case, at CI_SIDE_THREADS threads; then,
-#                   once the layout lane has made the ECO, the ECO's
-#                   frozen-layout and equivalence checks (its bench runs in
-#                   release 1.1's function group)
-#   derivative lane the derivative's, the speed grade's and then the power
-#                   recovery's synthesis to scan stitching, flow and
-#                   floorplan checks with their bad cases, equivalence and
-#                   early sign-off, at CI12_THREADS
-#   spare lane      the spare cell base's synthesis, placement, spare
-#                   clusters and scan stitching, its flow and floorplan
-#                   checks, the spare report of the stitched layout, each
-#                   with its bad cases, equivalence and early sign-off, at
+#                   mutant checks on the RTL of each hand-off (release 1.6
+#                   of maritime_cmb, and of maritime_cmb12 at 135 and at
+#                   117.5 MHz), in the background at CI_JOBS jobs each
+#   start lane      release 1.0's synthesis to scan stitching, then release
+#                   1.6 of maritime_cmb through the steps of a level, at
+#                   CI_THREADS threads
+#   check lane      once release 1.0 is stitched, its flow and floorplan
+#                   checks and their bad cases, equivalence and early
+#                   sign-off, and the proof of mutant survivor 9 with its bad
+#                   case, at CI_SIDE_THREADS threads
+#   derivative lane releases 1.2, 1.3 and 1.4 through the steps of a level,
+#                   at CI12_THREADS
+#   release lane    release 1.6 of maritime_cmb12 at 135 and at 117.5 MHz
+#                   through the steps of a level, the latter with the spare
+#                   report of its stitched layout and its bad cases, at
 #                   CI12_THREADS
 #
-# The start builds everything that both lanes read, so that the two lanes
-# never build the same file. A failed step stops the steps after it in its
+# The steps of a level are synthesis to scan stitching, the flow and
+# floorplan checks with their bad cases, equivalence of the placed netlist
+# with the RTL and the early sign-off. No two lanes build the same file. A failed step stops the steps after it in its
 # lane; the script still waits for every lane, prints each step's verdict
 # and time and fails if any step failed.
 #
@@ -45,30 +40,31 @@ for name in MAKE CI_OUT DESIGN_TOP CI_CHECKS CI_JOBS CI_THREADS CI_SIDE_THREADS 
   fi
 done
 
-START_STEPS=(place scan_stitch eco_source)
-LAYOUT_STEPS=(eco_finish eco_early_signoff)
+# level_steps PREFIX: the steps of a level
+level_steps() {
+  local prefix=$1
+  echo "${prefix}scan_stitch ${prefix}check_flow ${prefix}check_flow_bad ${prefix}check_floorplan" \
+       "${prefix}check_floorplan_bad ${prefix}equiv ${prefix}early_signoff"
+}
+
+START_STEPS=(place scan_stitch)
 CHECK_STEPS=(check_flow check_flow_bad check_floorplan check_floorplan_bad equiv early_signoff
-             eco_synth survivor_proof survivor_proof_bad)
-AFTER_LAYOUT_STEPS=(eco_function)
-CMB12_STEPS=(cmb12_scan_stitch cmb12_check_flow cmb12_check_flow_bad cmb12_check_floorplan
-             cmb12_check_floorplan_bad cmb12_equiv cmb12_early_signoff)
-CMB135_STEPS=(cmb135_scan_stitch cmb135_check_flow cmb135_check_flow_bad cmb135_check_floorplan
-              cmb135_check_floorplan_bad cmb135_equiv cmb135_early_signoff)
-LP_STEPS=(lp_scan_stitch lp_check_flow lp_check_flow_bad lp_check_floorplan lp_check_floorplan_bad
-          lp_equiv lp_early_signoff)
-SP_STEPS=(sp_scan_stitch sp_check_flow sp_check_flow_bad sp_check_floorplan sp_check_floorplan_bad
-          sp_spare_report_placed sp_spare_report_placed_bad sp_equiv sp_early_signoff)
+             survivor_proof survivor_proof_bad)
+FIX_STEPS=($(level_steps fix_))
+CMB12_STEPS=($(level_steps cmb12_) $(level_steps cmb135_) $(level_steps lp_))
+RELEASE_STEPS=($(level_steps fix135_) $(level_steps fixsp_) fixsp_spare_report_placed
+               fixsp_spare_report_placed_bad)
 
 # The function groups: name, the target that builds the release's patched
 # copy, its sign-off configuration and its title.
 FUNCTION_GROUPS=(
-  "function11 eco_source signoff/maritime_cmb_eco.toml release_1.1"
-  "function13 cmb135_source signoff/maritime_cmb12_135.toml release_1.3"
-  "function15 spe_source signoff/maritime_cmb12_sp-eco.toml release_1.5"
+  "function_fix fix_source signoff/maritime_cmb-fix.toml release_1.6_of_maritime_cmb"
+  "function_fix135 fix135_source signoff/maritime_cmb12_135-fix.toml release_1.6_at_135_MHz"
+  "function_fixsp fixsp_source signoff/maritime_cmb12_sp-fix.toml release_1.6_at_117.5_MHz"
 )
 
 mkdir -p "$CI_OUT"
-rm -f "$CI_OUT"/*.verdict "$CI_OUT"/layout.done "$CI_OUT"/function*_time.txt
+rm -f "$CI_OUT"/*.verdict "$CI_OUT"/function*_time.txt
 start=$(date +%s)
 
 # step NAME THREADS: runs one make target, writes NAME.verdict as
@@ -119,31 +115,21 @@ for entry in "${FUNCTION_GROUPS[@]}"; do
     group_pid[$name]=$!
   fi
 done
-echo "function groups ($CI_CHECKS) of releases 1.1, 1.3 and 1.5 in the background, -j $CI_JOBS each"
-echo "layout steps at $CI_THREADS threads, checks at $CI_SIDE_THREADS, derivative at $CI12_THREADS"
+echo "function groups ($CI_CHECKS) of release 1.6 in the background, -j $CI_JOBS each"
+echo "start lane at $CI_THREADS threads, checks at $CI_SIDE_THREADS, other lanes at $CI12_THREADS"
 
 flow_status=0
 cmb12_lane_pid=
 if step cmb12_source 1 > /dev/null; then
-  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" &
+  lane "$CI12_THREADS" "${CMB12_STEPS[@]}" &
   cmb12_lane_pid=$!
 fi
-lane "$CI12_THREADS" "${SP_STEPS[@]}" &
-spare_lane_pid=$!
+lane "$CI12_THREADS" "${RELEASE_STEPS[@]}" &
+release_lane_pid=$!
 if lane "$CI_THREADS" "${START_STEPS[@]}"; then
-  ( lane "$CI_THREADS" "${LAYOUT_STEPS[0]}"; status=$?
-    echo $status > "$CI_OUT/layout.done"
-    [[ $status -eq 0 ]] && lane "$CI_THREADS" "${LAYOUT_STEPS[@]:1}" ) &
-  layout_pid=$!
-  ( lane "$CI_SIDE_THREADS" "${CHECK_STEPS[@]}" || exit 1
-    while [[ ! -f "$CI_OUT/layout.done" ]]; do sleep 5; done
-    if [[ $(cat "$CI_OUT/layout.done") -ne 0 ]]; then
-      echo "${AFTER_LAYOUT_STEPS[*]}: not run, since ${LAYOUT_STEPS[0]} failed"
-      exit 1
-    fi
-    lane "$CI_THREADS" "${AFTER_LAYOUT_STEPS[@]}" ) &
+  lane "$CI_SIDE_THREADS" "${CHECK_STEPS[@]}" &
   check_pid=$!
-  wait $layout_pid || flow_status=1
+  lane "$CI_THREADS" "${FIX_STEPS[@]}" || flow_status=1
   wait $check_pid || flow_status=1
 else
   flow_status=1
@@ -151,7 +137,7 @@ fi
 if [[ -n $cmb12_lane_pid ]]; then
   wait $cmb12_lane_pid || flow_status=1
 fi
-wait $spare_lane_pid || flow_status=1
+wait $release_lane_pid || flow_status=1
 flow_time=$(($(date +%s) - start))
 
 declare -A group_status
@@ -166,9 +152,8 @@ done
 
 echo "steps:"
 passed=0 failed=0 missing=0
-for name in "${SOURCE_STEPS[@]}" "${START_STEPS[@]}" "${LAYOUT_STEPS[@]}" "${CHECK_STEPS[@]}" \
-            "${AFTER_LAYOUT_STEPS[@]}" "${CMB12_STEPS[@]}" "${CMB135_STEPS[@]}" "${LP_STEPS[@]}" \
-            "${SP_STEPS[@]}"; do
+for name in "${SOURCE_STEPS[@]}" "${START_STEPS[@]}" "${CHECK_STEPS[@]}" "${FIX_STEPS[@]}" \
+            "${CMB12_STEPS[@]}" "${RELEASE_STEPS[@]}"; do
   if [[ -f "$CI_OUT/$name.verdict" ]]; then
     sed 's/^/  /' "$CI_OUT/$name.verdict"
     if grep -q " pass " "$CI_OUT/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
@@ -198,7 +183,7 @@ group_verdict() {
 function_status=0
 for entry in "${FUNCTION_GROUPS[@]}"; do
   read -r name source config title <<< "$entry"
-  group_verdict "$name" "${group_status[$name]}" "function, ${title/_/ }"
+  group_verdict "$name" "${group_status[$name]}" "function, ${title//_/ }"
   [[ ${group_status[$name]} -eq 0 ]] || function_status=1
 done
 echo "ci: flow $flow_time s, wall $(($(date +%s) - start)) s"
