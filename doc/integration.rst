@@ -193,17 +193,25 @@ A reset of one side alone leaves the other side running. While
 the replay and ``sample_sync`` port registers are held in reset, so no
 sample is taken. The ring front end goes on forwarding frames for other
 nodes and answers frames for this node with the not-ready bit set. A request
-accepted just before the reset is answered as if done, whether or not it was
-executed (the interface specification, section 3.6). SRAM contents are kept.
+accepted just before the reset is answered not ready unless its answer had
+reached the ring side before the reset, and a write answered so may still
+have been stored (the interface specification, section 3.6). SRAM contents
+are kept, and a memory write in progress at the assertion is done whole or
+not at all, since the memories' controls take the reset at ``clk_main``
+edges.
 After ``rst_main_n`` rises, slot 0 begins in phase 0 at the third
 ``clk_main`` edge, or the fourth if the release falls close to an edge,
 together with the first edges of both divided clocks.
 
 While ``rst_ring_n`` is low, ``ring_in_valid`` is ignored, frames in the
 forwarding line are dropped, including frames for other nodes, and
-``ring_out_valid`` is held at 0. The sample path runs on. The front end
-takes its first byte at the third ``clk_ring`` edge after ``rst_ring_n``
-rises.
+``ring_out_valid`` is held at 0. The sample path runs on. After
+``rst_ring_n`` rises, the front end starts a frame only at a byte whose
+``clk_ring`` edge follows an edge with ``ring_in_valid`` low, from the third
+edge after the release on (the fourth when the release falls close to an
+edge), and drops the bytes before it. The first frame
+after the reset must therefore follow an idle cycle of the ring, and a frame
+whose byte 0 arrives at the third edge is taken.
 
 No port takes a transfer while the logic behind it is in reset. In
 ``test_mode`` the synchronizers are bypassed and the reset pins drive the
@@ -405,8 +413,9 @@ The host software must keep to the following rules.
    the node can be held at once.
 6. After ``rst_main_n`` every channel is disabled and the host registers hold
    their reset values, while the code memories and both banks keep their
-   contents. Requests sent around a main-side reset may have been dropped
-   although their answers look complete, so send them again.
+   contents. Requests sent around a main-side reset are answered not ready
+   unless they executed, so send them again. A bank write answered not ready
+   may have been stored, which sending it again does not change.
 7. Read status counters as differences, and take a counter at 65,535 as
    saturated. The epoch mark count wraps.
 
@@ -768,9 +777,8 @@ the AND2 or MUX2 holds the staged words back while it is set.
 12.4  Hand-off
 --------------
 
-The hand-off of each block since the whole sign-off of all seven levels
-(run 46, in which release 1.5 passed every check but its listed mutant
-miss) is given in the table below. It replaces the table of section 11.
+The hand-offs of run 46 are given in the table below. Release 1.6 takes
+their place (section 13).
 
 ====================  ========  ==============================================
 Block                 Release   Views
@@ -783,7 +791,7 @@ Block                 Release   Views
                                 for a band that needs 135 MHz
 ====================  ========  ==============================================
 
-Releases 1.1, 1.3 and 1.5 are released with their listed mutant miss and
+Releases 1.1, 1.3 and 1.5 were released with their listed mutant miss and
 are not signed off; release 1.0 stays the last signed-off release of
 ``maritime_cmb``.
 
@@ -795,4 +803,34 @@ and no fix in this release, and host software that drives them must not
 rely on the commit rule of that section for a copy cut by an early epoch
 mark that re-phases the sequencer. Release 1.4
 stays buildable for a chip that must keep its exact function.
+
+13  Release 1.6
+===============
+
+Release 1.6 mends seven faults of the RTL of releases 1.1, 1.3 and 1.5
+(specification, section 18). Each of the three is laid out anew with its
+ports, pin places, outline, memories, periods, grid and feed points, and the
+level of 117.5 MHz keeps the spare clusters of section 12.2 for later metal
+fixes. A chip takes each in the place of the release that it mends, with
+the new views. The hand-off of each block is given in the table below. It
+replaces the table of section 12.4.
+
+====================  ========  ================================================
+Block                 Release   Views
+====================  ========  ================================================
+``maritime_cmb``      1.6       build/fix/finish/, ``make fix_handoff``, in
+                                place of release 1.1
+``maritime_cmb12``    1.6       build/fixsp/finish/, ``make fixsp_handoff``, at
+                                117.5 MHz with spares, in place of release 1.5
+``maritime_cmb12``    1.6       build/fix135/finish/, ``make fix135_handoff``,
+                                at 135 MHz, in place of release 1.3
+====================  ========  ================================================
+
+Host software sees the rules of the specification, section 18. A bank
+access that waits for the commit copy can be answered not ready when an
+epoch mark starts the copy again, and must then be sent again (host rule
+5). A request dropped by ``rst_main_n`` is answered not ready (host rule 6).
+After ``rst_ring_n`` the first frame must follow an idle cycle of the ring
+(section 4). The release is not signed off: the whole sign-off of the
+levels that ``make signoff`` builds has not been run on it (README).
 

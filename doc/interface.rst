@@ -95,7 +95,9 @@ The answer leaves with byte 0 unchanged (0) and byte 1 with bit 7 set and its
 other bits as received. Bytes 2 and 3 are unchanged, and bytes 4 to 11 are
 unchanged for writes and the arm command, or hold the word read. A frame that
 was not accepted leaves with bits 7 and 6 set and its data bytes unchanged,
-and has no other effect. A frame that already has bit 7 set passes through
+and has no other effect, and so does an accepted frame whose request was
+dropped before it executed (sections 3.2 and 3.6). An answer with bit 6
+clear was executed. A frame that already has bit 7 set passes through
 unchanged, including its hop count.
 
 3  Ordering
@@ -147,16 +149,22 @@ bank write before commit start      Stored in the bank that becomes active, so i
                                     this commit.
 bank write during the copy          Waits, and is executed in phase 2 of epoch slot NCH, after
                                     the copy has written the word. It belongs to the next
-                                    commit.
+                                    commit. If an epoch mark starts the copy again first, it
+                                    is dropped and answered not ready.
 bank read before commit start       Returns the standby word as written.
-bank read during the copy           Waits as a write does, and returns the copied word.
+bank read during the copy           Waits as a write does, and returns the copied word. If an
+                                    epoch mark starts the copy again first, it is dropped and
+                                    answered not ready.
+bank access queued behind one that  Dropped and answered not ready if it finds the copy
+waited for the copy                 running, rather than wait for a second copy.
 arm before commit start             Commits at this epoch mark.
 arm during the copy                 Stays set and commits at the next epoch mark.
 two arms before a mark              One commit.
 epoch mark, not armed               No commit. The banks and the update flags are unchanged.
 epoch mark during the copy          No commit, and an arm stays set for the next mark. The
                                     copy starts again at slot 0 of the new epoch. This needs
-                                    an epoch shorter than NCH + 1 slots.
+                                    an epoch shorter than NCH + 1 slots. A bank access that
+                                    waits for the copy is dropped.
 update flag of slot *c*             Read and cleared by the copy in phase 0 of epoch slot *c*.
                                     A host write never meets it, because bank writes wait for
                                     the end of the copy.
@@ -288,15 +296,21 @@ request during ``rst_main_n``       Answered not ready and not executed. This ho
                                     in the next row.
 accepted request, ``rst_main_n``    Dropped if it has not been executed, in the buffer or in
                                     the crossing. A memory write executed before the reset
-                                    stays stored, since SRAM contents are kept. Either way it
-                                    is answered with the response bit set, the not-ready bit
-                                    clear and its data bytes unchanged.
+                                    stays stored, since SRAM contents are kept. Unless its
+                                    answer reached the front end before the reset, it is
+                                    answered with the response bit set, the not-ready bit set
+                                    and its data bytes unchanged, so a write answered not
+                                    ready may have been stored.
 request and ``rst_ring_n``          A request already executed, or a code access whose memory
                                     request has been raised, completes on the main side. A
                                     request still waiting, for the copy or in the crossing, is
                                     dropped. Neither is answered.
 frames and ``rst_ring_n``           Frames in the forwarding line are dropped and
-                                    ``ring_out_valid`` is held at 0.
+                                    ``ring_out_valid`` is held at 0. After the release a byte
+                                    starts a frame only if ``ring_in_valid`` was low at the
+                                    edge before it, from the third edge on. Earlier bytes are
+                                    neither forwarded nor decoded (the specification, section
+                                    2.4).
 ==================================  ==========================================================
 
 4  Host registers
@@ -410,3 +424,15 @@ follows the commit rule of the specification, section 9.3, after an early
 epoch mark that re-phases the sequencer, where releases 1.0 to 1.4 take its
 words one slot early, in epoch slot 0.
 
+
+10  Release 1.6
+===============
+
+Release 1.6 of both blocks has the ports, frames, commands, host registers
+and status words of the release that it mends. The outcomes of sections 2,
+3.2 and 3.6 are release 1.6's: an answer's not-ready bit tells whether the
+request was executed, a bank access waiting through a restarted copy is
+dropped and answered not ready, a request dropped by ``rst_main_n`` is
+answered not ready, and after ``rst_ring_n`` a frame starts only after an
+idle cycle. The specification, section 18, lists the outcomes that differ
+from releases 1.1, 1.3 and 1.5.

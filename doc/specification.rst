@@ -157,7 +157,17 @@ The front end learns of the reset through its two-flop indication, so a
 frame whose last byte arrives in the first two ``clk_ring`` cycles after
 ``rst_main_n`` falls is still accepted. Such a request, like any request that
 the reset finds accepted, is dropped and answered with the response bit set,
-the not-ready bit clear and its data bytes unchanged.
+the not-ready bit set and its data bytes unchanged (section 9.2).
+
+With ``test_mode`` low, the registers that drive the enables, write
+enables, addresses and write data of the parameter banks and code
+memories, and the slot sequencer, which addresses the banks, take the
+assertion of ``rst_main_n`` at a ``clk_main`` edge, from a flop without a
+clear. Their controls so change only at clock edges, and a memory write in
+progress at the assertion is done whole or not at all. When ``clk_main`` is
+stopped through the reset, the first edge after it starts again completes
+the access set up before it stopped, and the memories are idle from the
+next edge.
 
 ``rst_ring_n`` resets the ring front end. Frames in progress are dropped and
 ``ring_out_valid`` is held at 0. The sample path is not affected.
@@ -182,11 +192,18 @@ rst_main_n   250 ns            sample path, host registers, back end
 rst_ring_n   250 ns            ring front end, request buffer
 ===========  ================  ======================================
 
-The ring front end takes its first byte at the third rising edge of
-``clk_ring`` after ``rst_ring_n`` rises. A frame that this node answers is
-executed only if its last byte arrives after the indication of
-``rst_main_n`` has cleared on the ring side, which is at most four rising
-edges of ``clk_ring`` after ``rst_main_n`` rises.
+After ``rst_ring_n`` rises, the ring front end takes a byte as byte 0 of a
+frame only when ``ring_in_valid`` was low at the ``clk_ring`` edge before it,
+from the third rising edge after the release on, or the fourth when the
+release falls close to an edge. The bytes before that
+frame are dropped, neither forwarded nor decoded, so no byte of a frame that
+the reset cut leaves the node, and frames that follow it back to back are
+dropped until ``ring_in_valid`` is low for a cycle. A frame whose byte 0
+arrives at the third edge, with ``ring_in_valid`` low at the second, is the
+first that can be taken. A frame that this node answers is executed only if
+its last byte arrives after the indication of ``rst_main_n`` has cleared on
+the ring side, which is at most four rising edges of ``clk_ring`` after
+``rst_main_n`` rises.
 
 In ``test_mode`` the synchronizers are bypassed and the reset pins drive the
 flops directly.
@@ -411,11 +428,14 @@ each block start the following apply in order:
 
 1. Results of the loop estimator that finished since the last block start
    (section 8) replace the carrier rate, code rate and, where estimated, the
-   amplitude of each satellite that they cover.
+   amplitude of each satellite that they cover. A result does not cover a
+   satellite to which host parameters applied at a block start after its
+   program read the rates (section 8.2).
 2. Host parameters committed since the last block start (section 9.3) replace
-   the satellite's parameters as in section 4. They cancel the estimator's
-   result for that satellite, and mark the satellite so that the estimator
-   skips it when it processes the dump of the current epoch.
+   the satellite's parameters as in section 4, also when the copy of their
+   slot ended in the cycle before the block start. They cancel the
+   estimator's result for that satellite, and mark the satellite so that the
+   estimator skips it when it processes the dump of the current epoch.
 3. The tracking engine takes each satellite's snapshot: the phases of that
    slot and the rates, code base, length, enable, BOC bit and amplitude in
    force in it.
@@ -516,7 +536,10 @@ next one.
 The results load at the first block start after slot 64 of the program, which
 is block 1 of a nominal epoch (section 6.2). The marks of section 6.2 are taken
 with the dump: a satellite whose host parameters applied in the epoch that
-ended is skipped.
+ended is skipped. A satellite whose host parameters apply at a block start
+while the program runs, which is an epoch mark in slots 1 to 64 of the
+program, gets no result from it, since the program read its old rates. The
+other satellites of that result load as before.
 
 9  Ring node and parameter banks
 ================================
@@ -545,15 +568,30 @@ for an accepted read the read data in its data bytes.
 A frame addressed to this node becomes a request when its last byte arrives.
 The front end holds one request in the crossing and one more in a request
 buffer, and serves them in order. A request that finds both full, or arrives
-while the main side is in reset, is not accepted. The forwarding delay of 40
-cycles covers the longest service time of a read, which is a read queued
-behind a bank write that waits for the commit copy (section 9.3): about 24
-``clk_ring`` cycles with four engines. Status and host-register reads do not
-wait for the copy.
+while the main side is in reset, is not accepted. Status and host-register
+reads do not wait for the copy.
+
+A bank read or write that waits for the commit copy (section 9.3) is
+dropped, not executed, when an epoch mark starts the copy again. A bank
+access queued behind one that waited for the copy is dropped as well if it
+would have to wait. The answer of a frame carries the not-ready bit set when
+the frame was not accepted or its request was not executed, and an answer
+with the bit clear carries, for a read, the word read in its data bytes.
+While the main side runs, the answer of every accepted request reaches the
+front end before byte 1 of the frame leaves the node, 30 ``clk_ring``
+cycles after the frame's last byte, which needs it by cycle 28. Counted from
+the cycle of the last byte, with *P* the ``clk_main`` period, the answer
+arrives by cycle (500 ns + (4 *NCH* + 35) *P*) / 50 ns, rounded down: 24
+with *NCH* = 12 at 117.5 MHz, 26 with *NCH* = 16 at 117.5 MHz and 24 with
+*NCH* = 16 at 135 MHz. The longest case is a code access queued behind a
+bank access that waits for a whole copy, or the reverse. Four engines
+(*NCH* = 20) at 117.5 MHz would give 29 and miss the bound.
 
 A request accepted while the main side runs and then dropped by
 ``rst_main_n``, in the buffer or in the crossing, is answered with the
-response bit set, the not-ready bit clear and its data bytes unchanged. When
+response bit set, the not-ready bit set and its data bytes unchanged. So is
+a request that executed just before the reset if its answer had not
+reached the front end. When
 ``rst_ring_n`` is asserted, a code access whose memory request has been
 raised completes on the main side, while a bank access still waiting for the
 copy is dropped.
@@ -593,8 +631,8 @@ new epoch. In releases 1.0 to 1.4, after an epoch mark that re-phases the
 sequencer (a sync cycle in phase 0, 1 or 2, section 2.3), channel 3 of each
 engine (slots 3, 7 and 11) takes them one slot earlier, in epoch slot 0.
 After an aligned mark (the sync cycle in phase 3) all four channels follow
-the rule in those releases, and from release 1.5 they follow it after
-every mark.
+the rule in those releases, and in releases 1.5 and 1.6 they follow it
+after every mark.
 
 9.4  Code memory access
 -----------------------
@@ -728,6 +766,9 @@ shift-mode muxes                ``clk_main`` window
 ``clk_qtr`` gate enable before  review finding D1                run record "Runs 08 to 11"
 phase 0 only, assertions on
 the divided periods
+release 1.6 mends (fixes/),     failing tests of the testbench   run record "Runs 47 to 49";
+section 18                      notes, section 11, on the        testbench notes, section 11
+                                released RTL
 ==============================  ===============================  ==================================
 
 14  Twelve-channel derivative
@@ -888,3 +929,46 @@ that reaches the engine while it runs is merged as before.
 The layout of the spares is given in the floorplan (section 11) and their
 use in the integration notes (section 12).
 
+
+18  Release 1.6
+===============
+
+Release 1.6 mends seven faults in the hand-offs: release 1.1 of
+``maritime_cmb`` and releases 1.3 (135 MHz) and 1.5 (117.5 MHz) of
+``maritime_cmb12``. Each is laid out anew as a level of its own,
+``maritime_cmb-fix``, ``maritime_cmb12_135-fix`` and
+``maritime_cmb12_sp-fix``, with the outline, pins, memories, periods and
+limits of the release that it mends, and the latter with release 1.5's spare
+clusters. The sections above state the rules that release 1.6 follows. The
+outcomes at the ports that differ from the releases before it are given in
+the table below.
+
+==================================  ==========================================  ===============
+Case                                Release 1.6                                 Section
+==================================  ==========================================  ===============
+tracked slot whose copy ends in     Its words apply at that block start and     6.2, 6.3
+the cycle before a block start      set regen pending there. Before, they
+                                    applied 1,024 slots later.
+loop result of a program that       Not loaded for a satellite whose host       6.2, 8.2
+read the rates before host          parameters applied at an epoch mark in
+parameters applied                  slots 1 to 64 of the program. Before, it
+                                    replaced them.
+bank access waiting through a       Dropped and answered not ready. Before, it  9.2
+restarted copy                      waited, and a read could be answered
+                                    with its own data bytes as the word.
+request dropped by ``rst_main_n``   Answered not ready. Before, the not-ready   2.4, 9.2
+                                    bit was clear.
+bytes after the release of          A frame starts only after an idle cycle,    2.4
+``rst_ring_n``                      and earlier bytes are dropped. Before,
+                                    the count of twelve bytes started at the
+                                    first valid byte.
+channel 3 after a re-phasing        Applies in epoch slot 1, as in release      9.3
+early mark (``maritime_cmb`` and    1.5. Before, in epoch slot 0.
+135 MHz)
+==================================  ==========================================  ===============
+
+Two mends change no outcome at the ports. The controls of the banks and
+code memories take the assertion of ``rst_main_n`` at ``clk_main`` edges
+(section 2.4), and the clocking unit's ``clk_qtr`` period check of
+``maritime_cmb`` counts only edges after the reset synchronizer releases,
+as in releases 1.3 to 1.5 (section 15).
