@@ -1868,8 +1868,14 @@ FIX135_OWN_CHECKS = $(CMB135_OWN_CHECKS) memory_controls apply_probe memory_cont
 FIXSP_OWN_CHECKS  = $(SP_OWN_CHECKS) memory_controls memory_controls_bad
 FIX_RESET_CASE    = tests/cases/fixes/reset_assertion_released.txt
 
-# fix_reset_rules prefix, folder, source, design: the resets run of a copy
-# and its bad case, the copy without the clocking patch
+# fix_reset_rules prefix, folder, source, design, released level, reverse:
+# the resets run of a copy, and its bad case. The bad case is the level's
+# released RTL with the ring mends that the run's earlier cases need
+# (FIX_RESET_MENDS) and, where the release has it, the clocking patch taken
+# back (reverse = yes), so that the run reaches the held-clock case with the
+# released clk_qtr period check.
+FIX_RESET_MENDS = fixes/02_bank_wait_bound.patch fixes/04_ring_reset_frame.patch
+
 define fix_reset_rules
 $(1)reset_run: CMB135_DESIGN = $(4)
 $(1)reset_run: $(4)
@@ -1878,22 +1884,26 @@ $(1)reset_run: $(4)
 	  grep -h -E '^FIGURE|BENCH (PASS|FAIL)|\] FAIL ' $(2)/reset_run/sim.txt 2>/dev/null | head -8; \
 	  test $$$$status -eq 0 || echo "reset_run failed: $(2)/reset_run/sim.txt"; exit $$$$status
 
-$(1)reset_run_bad: CMB135_DESIGN = $(4)
-$(1)reset_run_bad: $(4)
-	@rm -rf $(2)/reset_run_case && cp -r $(3) $(2)/reset_run_case
-	@patch -R -f -p1 -s -d $(2)/reset_run_case < $$(CMB135_ASSERTION_PATCH)
+$(1)reset_run_bad: CMB135_DESIGN = $$(FIX_RELEASED_DIR)/$(5)/design.json
+$(1)reset_run_bad: CMB135_SOURCE = $$(FIX_RELEASED_DIR)/$(5)/source
+$(1)reset_run_bad: released_$(5)_source
+	@rm -rf $(2)/reset_run_case && cp -r $$(FIX_RELEASED_DIR)/$(5)/source $(2)/reset_run_case
+	@for patch in $$(FIX_RESET_MENDS); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(2)/reset_run_case < $$$$patch || exit 1; \
+	done
+	@if [ "$(6)" = yes ]; then patch -R -f -p1 -s -d $(2)/reset_run_case < $$(CMB135_ASSERTION_PATCH) || exit 1; fi
 	@check=$$$$(sed -n 's/^# expect: *//p' $$(FIX_RESET_CASE)); \
 	log=$(2)/reset_run_bad/sim.txt; \
 	if $$(call cmb135_reset_run_in,$(2)/reset_run_case,$(2)/reset_run_bad); then \
 	  echo "reset_run passed the released assertion: $(2)/reset_run_bad"; exit 1; \
-	elif [ -z "$$$$check" ] || ! grep -q -F "$$$$check" $$$$log 2>/dev/null; then \
-	  echo "reset_run did not refuse the released assertion on '$$$$check': $(2)/reset_run_bad"; exit 1; \
+	elif [ -z "$$$$check" ] || ! grep -q -F "$$$$check" $$$$log 2>/dev/null || grep -q '\] FAIL ' $$$$log; then \
+	  echo "reset_run did not refuse the released assertion alone on '$$$$check': $(2)/reset_run_bad"; exit 1; \
 	fi; \
 	echo "reset_run failed the released clocking unit at $$$$check, the clk_qtr period check"
 endef
 
-$(eval $(call fix_reset_rules,ownfix_,$(FIX_DIR),$(FIX_SOURCE),$(FIX_DESIGN)))
-$(eval $(call fix_reset_rules,ownfix135_,$(FIX135_DIR),$(FIX135_SOURCE),$(FIX135_DESIGN)))
+$(eval $(call fix_reset_rules,ownfix_,$(FIX_DIR),$(FIX_SOURCE),$(FIX_DESIGN),fix,no))
+$(eval $(call fix_reset_rules,ownfix135_,$(FIX135_DIR),$(FIX135_SOURCE),$(FIX135_DESIGN),fix135,yes))
 
 ownfix_survivor_proof ownfix_survivor_proof_bad: $(FIX_DESIGN)
 	@$(MAKE) --no-print-directory $(patsubst ownfix_%,%,$@) SURVIVOR_DIR=$(FIX_DIR) \
