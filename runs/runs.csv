@@ -65,3 +65,8 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 46,lp,2641.4x1651.9,signoff,0.908,0.000,0.071,0,0,59232,1364792,54.26,0.16
 46,sp,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
 46,spe,2641.4x1651.9,signoff,0.920,0.000,0.075,0,0,59928,1388778,54.81,0.10
+47,fix135,2641.4x1651.9,slack,-0.170,-,0.075,0,0,-,-,-,-
+48,fix135,2641.4x1651.9,slack,-4.476,-,0.060,0,0,-,-,-,-
+49,fix,2488.8x1557.4,signoff,0.820,0.000,0.077,0,0,50342,1212560,53.28,0.07
+49,fixsp,2641.4x1651.9,signoff,0.732,0.000,0.089,0,0,59977,1383709,54.69,0.10
+49,fix135,2641.4x1651.9,slack,0.040,0.000,0.035,0,0,-,-,-,-

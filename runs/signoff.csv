@@ -35,6 +35,24 @@ maritime_cmb-eco,setup_slack_ns,0.989722
 maritime_cmb-eco,synth_cells,37140
 maritime_cmb-eco,timed_endpoints,80491
 maritime_cmb-eco,wire_length_um,3.18819e+06
+maritime_cmb-fix,bench_cycles_per_sample,4
+maritime_cmb-fix,bench_latency_samples,2052
+maritime_cmb-fix,bench_latency_spread_samples,0
+maritime_cmb-fix,cell_area_um2,1.21256e+06
+maritime_cmb-fix,core_area_um2,3.87596e+06
+maritime_cmb-fix,die_area_um2,3.96426e+06
+maritime_cmb-fix,excepted_endpoints,1576
+maritime_cmb-fix,exceptions,18
+maritime_cmb-fix,hold_slack_ns,0.076833
+maritime_cmb-fix,latency_change_between_runs,0
+maritime_cmb-fix,max_delays_ns,8.51
+maritime_cmb-fix,multicycles,3
+maritime_cmb-fix,period_ns,8.51
+maritime_cmb-fix,power_mw,70.6716
+maritime_cmb-fix,setup_slack_ns,0.820158
+maritime_cmb-fix,synth_cells,38228
+maritime_cmb-fix,timed_endpoints,80629
+maritime_cmb-fix,wire_length_um,3.24132e+06
 maritime_cmb12,bench_cycles_per_sample,4
 maritime_cmb12,bench_latency_samples,2052
 maritime_cmb12,bench_latency_spread_samples,0
@@ -125,3 +143,21 @@ maritime_cmb12_sp-eco,setup_slack_ns,0.919657
 maritime_cmb12_sp-eco,synth_cells,44250
 maritime_cmb12_sp-eco,timed_endpoints,89203
 maritime_cmb12_sp-eco,wire_length_um,4.07869e+06
+maritime_cmb12_sp-fix,bench_cycles_per_sample,4
+maritime_cmb12_sp-fix,bench_latency_samples,2052
+maritime_cmb12_sp-fix,bench_latency_spread_samples,0
+maritime_cmb12_sp-fix,cell_area_um2,1.38371e+06
+maritime_cmb12_sp-fix,core_area_um2,4.36329e+06
+maritime_cmb12_sp-fix,die_area_um2,4.45696e+06
+maritime_cmb12_sp-fix,excepted_endpoints,1736
+maritime_cmb12_sp-fix,exceptions,18
+maritime_cmb12_sp-fix,hold_slack_ns,0.089499
+maritime_cmb12_sp-fix,latency_change_between_runs,0
+maritime_cmb12_sp-fix,max_delays_ns,8.51
+maritime_cmb12_sp-fix,multicycles,3
+maritime_cmb12_sp-fix,period_ns,8.51
+maritime_cmb12_sp-fix,power_mw,66.3502
+maritime_cmb12_sp-fix,setup_slack_ns,0.732059
+maritime_cmb12_sp-fix,synth_cells,45013
+maritime_cmb12_sp-fix,timed_endpoints,89347
+maritime_cmb12_sp-fix,wire_length_um,4.09145e+06
