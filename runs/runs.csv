@@ -69,4 +69,4 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 48,fix135,2641.4x1651.9,slack,-4.476,-,0.060,0,0,-,-,-,-
 49,fix,2488.8x1557.4,signoff,0.820,0.000,0.077,0,0,50342,1212560,53.28,0.07
 49,fixsp,2641.4x1651.9,signoff,0.732,0.000,0.089,0,0,59977,1383709,54.69,0.10
-49,fix135,2641.4x1651.9,slack,0.040,0.000,0.035,0,0,-,-,-,-
+49,fix135,2641.4x1651.9,signoff,0.040,0.000,0.035,0,0,55556,1334547,53.57,0.15

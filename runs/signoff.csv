@@ -89,6 +89,24 @@ maritime_cmb12_135,setup_slack_ns,0.082784
 maritime_cmb12_135,synth_cells,41363
 maritime_cmb12_135,timed_endpoints,88961
 maritime_cmb12_135,wire_length_um,3.65644e+06
+maritime_cmb12_135-fix,bench_cycles_per_sample,4
+maritime_cmb12_135-fix,bench_latency_samples,2052
+maritime_cmb12_135-fix,bench_latency_spread_samples,0
+maritime_cmb12_135-fix,cell_area_um2,1.33455e+06
+maritime_cmb12_135-fix,core_area_um2,4.36329e+06
+maritime_cmb12_135-fix,die_area_um2,4.45696e+06
+maritime_cmb12_135-fix,excepted_endpoints,1736
+maritime_cmb12_135-fix,exceptions,18
+maritime_cmb12_135-fix,hold_slack_ns,0.034893
+maritime_cmb12_135-fix,latency_change_between_runs,0
+maritime_cmb12_135-fix,max_delays_ns,7.407
+maritime_cmb12_135-fix,multicycles,3
+maritime_cmb12_135-fix,period_ns,7.407
+maritime_cmb12_135-fix,power_mw,90.7352
+maritime_cmb12_135-fix,setup_slack_ns,0.040091
+maritime_cmb12_135-fix,synth_cells,41895
+maritime_cmb12_135-fix,timed_endpoints,89117
+maritime_cmb12_135-fix,wire_length_um,3.74594e+06
 maritime_cmb12_lp,bench_cycles_per_sample,4
 maritime_cmb12_lp,bench_latency_samples,2052
 maritime_cmb12_lp,bench_latency_spread_samples,0
