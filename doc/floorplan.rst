@@ -454,7 +454,12 @@ routes' own parasitics and resizes the pin's clock buffer, from
 sg13g2_buf_4 up, or adds one in front, where a lead lies outside its window,
 and takes a pin up past its own clock buffer where the lead is short
 (run 33: ``u_delay_ram0``'s read clock from 0.191 to 0.241 ns, the tracking
-code memory from 0.323 to 0.155 ns).
+code memory from 0.323 to 0.155 ns). A pin that its buffer's sizing and
+one buffer in front leave outside its window gets up to three more buffers
+in a chain, each of the size that lands nearest the window's middle, while
+one more lands nearer (run 50: release 1.6's tracking code memory from
+0.401 ns, over its window, to 0.144 ns on the ECO's estimate with two
+sg13g2_buf_4 in front, 0.128 ns in the clock report on the routed layout).
 
 10  Power recovery
 ==================

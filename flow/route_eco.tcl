@@ -218,6 +218,21 @@ foreach inst $macros {
     set done "kept"
     if {$start < $least || $start > $greatest} {
       set done [settle_lead $iterm $reference $middle]
+      set lead [lead_of $iterm $reference]
+      # A pin still outside after its buffer's sizing gets up to three more
+      # buffers in a chain in front of it, each of the size that lands
+      # nearest the window's middle, while one more lands nearer.
+      for {set more 0} {$more < 3 && ($lead < $least || $lead > $greatest)} {incr more} {
+        lassign [extra_choices $iterm $reference $middle] extra error
+        if {$extra eq ""} {
+          break
+        }
+        insert_buffer -buffer_cell $extra -load_pins [sta_pin $iterm] \
+          -buffer_name clock_lead_$::added_buffers -net_name clock_lead_${::added_buffers}_out
+        incr ::added_buffers
+        append done ", $extra added"
+        set lead [lead_of $iterm $reference]
+      }
     }
     set lead [lead_of $iterm $reference]
     puts $leads_file [format "%-55s lead %6.3f ns from %6.3f, window %.2f to %.2f, %s, %s" \
