@@ -3,7 +3,7 @@
 ..  ===========================================================================
 
 ==========================================
-Runs 47 to 49: release 1.6
+Runs 47 to 50: release 1.6
 ==========================================
 
 1  Mends and tests
@@ -98,7 +98,8 @@ code memory's clock leads its capture registers by 0.256 ns, over the
 window of 0.04 to 0.20 ns that the floorplan description, section 9, gives
 the code memories at 135 MHz, while the sign-off command's timing passed
 with its worst read path from that memory at 0.235 ns. The routing closure
-ECO did not set that lead, and the miss stands in signoff/pending:
+ECO did not set that lead, and the miss stood in signoff/pending until run
+50 (section 5):
 
     FAIL  lead u_track_code/u_code_ram/u_macro/A_CLK  0.256 ns over the earliest
       and 0.307 over the latest of 192 capture registers, window 0.04 to 0.20
@@ -114,7 +115,8 @@ which no run in the functional mode reaches. Of the control draw, 96 and
 MHz. Survivors 96, 101 and 103 lie in the new rule that drops a bank access
 queued behind one that waited for the copy (``host_barred``), which the
 bench meets too seldom to tell from none. They pass the bars, and they stay
-listed as a weakness of the tests that a better case must answer.
+listed as a weakness of the tests that a better case must answer (section
+6 says what such a case needs).
 
 In run 49 the resets run's bad case of ``maritime_cmb-fix`` failed: the
 copy without the clocking patch still passed, since the mended sequencer
@@ -137,10 +139,110 @@ function group builds the bench three times in the simulator (bench,
 coverage and mutants), and those builds are the longest chain of a run.
 Neither figure was taken alone, and the aim of 20 minutes is a listed miss.
 
-5  Not run
+5  Whole sign-off of the seven levels (run 50)
+==============================================
+
+The speed grade's closure ECO (flow/route_eco.tcl) had resized the
+tracking code memory's clock buffer from sg13g2_buf_2 to sg13g2_buf_4 and
+added one sg13g2_buf_4 in front, which brought the lead on its estimate
+from 0.401 to 0.266 ns, still over the window, and it had no further step.
+Commit 276bcc9 gives a pin that is still outside its window after that up
+to three more buffers in a chain, each of the size that lands nearest the
+window's middle, while one more lands nearer. On the speed grade's routed
+layout of run 49 it added a second sg13g2_buf_4 (lead 0.144 ns on the
+ECO's estimate), changed 518 cells and rerouted 1,011 nets with no router
+violation and no antenna. The clock report then read 0.128 ns over the
+earliest and 0.179 ns over the latest of the 192 capture registers, with
+the worst read path from that memory at 0.100 ns, and every one of its 75
+slow-corner items passed. The other levels' ECOs set every pin inside its
+window before the new step, so it leaves them unchanged: release 1.3's
+layout was rebuilt at its DEF digest 6bb4dd33... before the run. The
+pending row of the clock report was removed.
+
+Run 50 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+CMB12_SIGNOFF_FLAGS= CMB135_SIGNOFF_FLAGS= LP_SIGNOFF_FLAGS= RUN=50`` from
+a clean checkout of commit 276bcc9 under the project's work folder, so that
+the lock check compared the locked files, with an empty build folder and
+sign-off command 1.6d. It built the seven layouts at 8 threads in 35
+minutes and signed the levels off two at a time at 7 cores each, in the
+order of ``SIGNOFF_LEVELS`` (release 1.6 at 117.5 MHz and at 135 MHz, release
+1.6 of ``maritime_cmb``, release 1.4, release 1.0, release 1.3 and release
+1.2), in 181 minutes, with a peak of 36,241 MB of the machine's 48,327 MB in
+use; 216 minutes in all. The three levels of release 1.6 and release 1.0
+ran under the release bars, releases 1.2, 1.3 and 1.4 without them, since
+their mutant check is open.
+
+The layouts were rebuilt at the digests (SHA-256, first eight digits) given
+in the table below. Only the speed grade's routed DEF of release 1.6
+differs from its earlier record, by the ECO step above.
+
+======================  ============  ===========  ==============================
+Level                   Routed DEF    Netlist      Recorded in
+======================  ============  ===========  ==============================
+maritime_cmb            c2382869...   9719c53a...  run 14
+maritime_cmb12          0401924f...   017e0bc7...  run 22
+maritime_cmb12_135      6bb4dd33...   e4d0903a...  run 33
+maritime_cmb12_lp       c3162a0b...   3bf00dcb...  run 38
+maritime_cmb-fix        a16fd49e...   b1a8fce0...  run 49
+maritime_cmb12_sp-fix   3926b3b5...   8fb89c06...  run 49
+maritime_cmb12_135-fix  e8f0c8e9...   07231ff7...  run 50 (DEF), run 49 (netlist)
+======================  ============  ===========  ==============================
+
+The verdicts and figures of the sign-off command (setup at the slow corner,
+hold over every scene) and the own checks are given in the table below.
+
+======================  ===================================  =========  ========  ===========  ========
+Level                   Verdict, run 50                      Setup      Hold      Mutants,     Own
+                                                                                  all/control  checks
+======================  ===================================  =========  ========  ===========  ========
+maritime_cmb            SIGNOFF PASS under the release       +0.996 ns  +0.054    26/30,       12 of 12
+                        bars, 30 passed                                 ns        17/20
+maritime_cmb12          SIGNOFF OPEN, 29 passed, open:       +1.074 ns  +0.059    25/30,       20 of 20
+                        mutants                                         ns        17/20
+maritime_cmb12_135      SIGNOFF OPEN, 29 passed, open:       +0.083 ns  +0.066    25/30,       24 of 24
+                        mutants                                         ns        18/20
+maritime_cmb12_lp       SIGNOFF OPEN, 29 passed, open:       +0.908 ns  +0.071    25/30,       30 of 30
+                        mutants                                         ns        17/20
+maritime_cmb-fix        SIGNOFF PASS under the release       +0.820 ns  +0.077    26/30,       23 of 23
+                        bars, 30 passed                                 ns        16/20
+maritime_cmb12_sp-fix   SIGNOFF PASS under the release       +0.732 ns  +0.089    26/30,       34 of 34
+                        bars, 30 passed                                 ns        17/20
+maritime_cmb12_135-fix  SIGNOFF PASS under the release       +0.040 ns  +0.034    26/30,       28 of 28
+                        bars, 30 passed                      at 7.407   ns        17/20
+                                                             ns
+======================  ===================================  =========  ========  ===========  ========
+
+Every level gave lock, kit DRC, LVS and record passed; frozen, rebuilt,
+levels and faults had nothing to judge. The record check compared each
+level's main figures with its row in runs/signoff.csv: release 1.6's rows
+are run 49's, and the speed grade's figures moved by the ECO step within
+the check's 2% (setup +0.040 ns, hold +0.034 against +0.035 ns, 55,565
+placed cells against 55,556, power 90.7 mW). The mutant checks of releases
+1.2, 1.3 and 1.4 were tried again with sign-off command 1.6d and stay open
+at 25 of 30 with the survivors of run 46; its mutant proofs still run under
+a CPU limit of 20 s (prlimit --cpu=20 in each survivor's proof command), the
+proofs of every survivor of the three levels ended with empty logs,
+undecided, and their pending rows keep the reason ``tool:``. The
+survivors of release 1.6 are run 49's (section 3). Of the 171 own checks
+and bad cases of the seven levels, all passed.
+
+The own reports that the run rewrote (SRAM slacks, the spare report and the
+speed grade's clock, crossing, floorplan and hand-off checks) are
+committed in runs/reports/ and runs/signoff/, with the routed picture of
+the speed grade, runs/fix135/route.png. Their headers say "with
+uncommitted changes", since the run's first report changed the checkout
+before the later ones were written.
+
+6  Not run
 ==========
 
-The whole sign-off of the seven levels that ``make signoff`` now builds
-(releases 1.0, 1.2, 1.3, 1.4 and the three levels of release 1.6) was not
-run. Releases 1.0, 1.2, 1.3 and 1.4 rebuild from unchanged inputs, and
-their last verdicts are those of run 46.
+CI has not been timed alone (section 4). No better case for control
+survivors 96, 101 and 103 was written. Such a case needs a bank access that
+waits for a copy, a second bank access or a status read queued behind it,
+and an armed epoch mark right after that copy ends, so that a second copy
+runs when the queued request executes. The arm must then be carried over a
+restarted copy, since a frame takes longer than a copy and an arm sent
+during the first copy would have to arrive before the access that waits.
+The bench's model also forbids a bank access within 64 slots of a commit and
+executes each request at its last byte, so it needs a rule of its own for a
+request queued behind one that waited before such a case can be judged.

@@ -70,3 +70,10 @@ run,rtl,core_um,stage,wns_clk_main_ns,tns_clk_main_ns,hold_clk_main_ns,overflow,
 49,fix,2488.8x1557.4,signoff,0.820,0.000,0.077,0,0,50342,1212560,53.28,0.07
 49,fixsp,2641.4x1651.9,signoff,0.732,0.000,0.089,0,0,59977,1383709,54.69,0.10
 49,fix135,2641.4x1651.9,signoff,0.040,0.000,0.035,0,0,55556,1334547,53.57,0.15
+50,full,2488.8x1557.4,signoff,0.996,0.000,0.054,0,0,48726,1186264,52.60,0.13
+50,cmb12,2641.4x1651.9,signoff,1.074,0.000,0.059,0,0,53153,1312561,53.06,0.10
+50,cmb135,2641.4x1651.9,signoff,0.083,0.000,0.066,0,0,55589,1332457,53.52,0.11
+50,lp,2641.4x1651.9,signoff,0.908,0.000,0.071,0,0,59232,1364792,54.26,0.16
+50,fix,2488.8x1557.4,signoff,0.820,0.000,0.077,0,0,50342,1212560,53.28,0.07
+50,fixsp,2641.4x1651.9,signoff,0.732,0.000,0.089,0,0,59977,1383709,54.69,0.10
+50,fix135,2641.4x1651.9,signoff,0.040,0.000,0.034,0,0,55565,1334598,53.57,0.15
