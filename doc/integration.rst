@@ -831,6 +831,7 @@ access that waits for the commit copy can be answered not ready when an
 epoch mark starts the copy again, and must then be sent again (host rule
 5). A request dropped by ``rst_main_n`` is answered not ready (host rule 6).
 After ``rst_ring_n`` the first frame must follow an idle cycle of the ring
-(section 4). The release is not signed off: the whole sign-off of the
-levels that ``make signoff`` builds has not been run on it (README).
+(section 4). The release is signed off: in run 50, the whole sign-off of
+the levels that ``make signoff`` builds, each of its three levels gave
+SIGNOFF PASS under the release bars (README).
 

@@ -766,7 +766,7 @@ shift-mode muxes                ``clk_main`` window
 ``clk_qtr`` gate enable before  review finding D1                run record "Runs 08 to 11"
 phase 0 only, assertions on
 the divided periods
-release 1.6 mends (fixes/),     failing tests of the testbench   run record "Runs 47 to 49";
+release 1.6 mends (fixes/),     failing tests of the testbench   run record "Runs 47 to 50";
 section 18                      notes, section 11, on the        testbench notes, section 11
                                 released RTL
 ==============================  ===============================  ==================================
