@@ -137,7 +137,12 @@ of commit 33009be, with the function groups on the three levels of release
 s), beside run 49's sign-off of two levels on the same 15 cores. Each
 function group builds the bench three times in the simulator (bench,
 coverage and mutants), and those builds are the longest chain of a run.
-Neither figure was taken alone, and the aim of 20 minutes is a listed miss.
+Neither figure was taken alone. After run 50 had ended, a clean checkout of
+commit 276bcc9 ran ``.ci/run`` with an empty home folder and nothing else
+heavy on the machine in 26 min 13 s (1,573 s), 61 steps passed: the lanes
+took 696 s, and the function groups ended at 1,569 s with the mutant check
+of release 1.6 at 117.5 MHz; each group's bench check ended about 1,260 s
+after the group's start. The aim of 20 minutes is a listed miss.
 
 5  Whole sign-off of the seven levels (run 50)
 ==============================================
@@ -236,7 +241,7 @@ before the later ones were written.
 6  Not run
 ==========
 
-CI has not been timed alone (section 4). No better case for control
+No better case for control
 survivors 96, 101 and 103 was written. Such a case needs a bank access that
 waits for a copy, a second bank access or a status read queued behind it,
 and an armed epoch mark right after that copy ends, so that a second copy
