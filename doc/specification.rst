@@ -580,12 +580,17 @@ with the bit clear carries, for a read, the word read in its data bytes.
 While the main side runs, the answer of every accepted request reaches the
 front end before byte 1 of the frame leaves the node, 30 ``clk_ring``
 cycles after the frame's last byte, which needs it by cycle 28. Counted from
-the cycle of the last byte, with *P* the ``clk_main`` period, the answer
-arrives by cycle (500 ns + (4 *NCH* + 35) *P*) / 50 ns, rounded down: 24
-with *NCH* = 12 at 117.5 MHz, 26 with *NCH* = 16 at 117.5 MHz and 24 with
-*NCH* = 16 at 135 MHz. The longest case is a code access queued behind a
-bank access that waits for a whole copy, or the reverse. Four engines
-(*NCH* = 20) at 117.5 MHz would give 29 and miss the bound.
+the cycle of the last byte, the answer arrives by cycle 15, 18 and 27 with
+*NCH* = 12, 16 and 20 at 117.5 MHz, and by cycle 14, 16 and 20 at 135 MHz.
+A bank read with no request ahead of it that waits for a whole copy is
+answered by cycle 6 + (4 *NCH* + 10) *P* / 50 ns, rounded down, with *P* the
+``clk_main`` period, and this sets the bound with 12 and 16 slots. A request
+queued behind another starts only when that one is answered, so a bank
+access queued behind an arm command or a code access that was itself held
+up by a bank access waiting for a copy starts its own wait later. Frames end
+at least 12 cycles apart, and a frame that ends while a request still waits
+in the buffer is not accepted, which limits such chains. With 20 slots they
+add up to 6 cycles at 117.5 MHz and 1 cycle at 135 MHz.
 
 A request accepted while the main side runs and then dropped by
 ``rst_main_n``, in the buffer or in the crossing, is answered with the

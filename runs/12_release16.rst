@@ -251,3 +251,88 @@ during the first copy would have to arrive before the access that waits.
 The bench's model also forbids a bank access within 64 slots of a commit and
 executes each request at its last byte, so it needs a rule of its own for a
 request queued behind one that waited before such a case can be judged.
+
+7  Answer bound of the ring node
+================================
+
+The specification gave the answer time of a ring request (section 9.2) as
+(500 ns + (4 *NCH* + 35) *P*) / 50 ns cycles after the frame's last byte,
+rounded down, and said that four engines at 117.5 MHz would give 29 and miss
+cycle 28, although section 1 supports them. The formula counted a whole copy
+and both crossings from the last byte of a code access queued behind a bank
+access that waits for the copy. That access's frame ended at least 12 cycles
+before, and a bank access queued behind one that waited is dropped rather
+than wait again, so the whole copy cannot start after the queued request's
+last byte. The bound was derived again from the ring node's RTL of release
+1.6, which is the same in the three levels, and section 9.2 now gives it.
+No RTL, bench or layout changed.
+
+A request's toggle leaves the ring side 2 cycles after its last byte, or in
+the cycle after the request ahead of it is answered if that is later. The
+main side starts the request 4 ``clk_main`` cycles after it samples the
+toggle, and the ring side sees the response toggle 4 cycles after the main
+side sets it. A request is so answered 4 + *x* / 50 ns cycles (rounded down)
+after its toggle, where *x* is at most 6 *P* for an arm command or a status
+or register access, 17 *P* for a code access and (4 *NCH* + 10) *P* for a
+bank read that waits for a whole copy of 4 *NCH* + 2 cycles. A code access
+of release 1.6 waits at most 8 cycles for its memory cycle (the
+specification allows 16, section 5.2), because each channel fetches on at
+most two visits in a row outside a merge and the merges of an engine's four
+channels fall in four successive slots. A frame is accepted only if the request ahead
+of it has left the buffer, that is, if that request's toggle left at most 13
+cycles after its own last byte. Every whole copy needs an arm command
+executed after the commit before it, and a restart of the copy does not use
+the arm up.
+
+With 20 slots at 117.5 MHz a waiting read takes 19 cycles and an arm command
+5, so each read and arm command queued one behind the other start the next
+read 2 cycles later than the one before, until the arm command's toggle would
+leave over 13 cycles after its last byte and the frame behind it is refused.
+The longest chain ends with a code access (6 cycles) behind a read that waits
+for a restarted copy, with the arm command that starts the next copy carried
+over the restart, and the read behind the code access is answered in cycle
+27. At 135 MHz an arm command takes 4 cycles and a waiting read with 20
+slots 17, so only the last step, through a code access, adds a cycle. With
+12 and 16 slots no chain adds anything.
+
+The derived cycles were compared with simulation of the ring node alone,
+with a harness that is not part of the project and that CI does not run. Its
+sequencer starts a copy in the cycle in which a bank access or arm command
+starts, or restarts a running copy in the cycle before a bank access starts,
+and its code memories give the host a cycle after 0 to 8 cycles (0 to 2 for
+the tracking code memory). It sent frames back to back as reads and arm
+commands, reads, arm commands and code accesses, chains that end in a code
+access, and random kinds. In 3,480 runs the ring node's assertion that an
+answer is in before byte 1 leaves never fired. With a 10.5 ns ``clk_main``
+period the same chains fired it, which shows that it acts. The longest chain
+at 117.5 MHz with four engines read as follows (cycles after each last byte;
+op 3 is a bank read, 2 an arm command and 4 a code read)::
+
+  ACK op 3 L 21 D 2 dropped 0 lb 81
+  ACK op 2 L 14 D 10 dropped 0 lb 93
+  ACK op 3 L 22 D 3 dropped 0 lb 105
+  ACK op 2 L 16 D 11 dropped 0 lb 117
+  ACK op 3 L 24 D 5 dropped 0 lb 129
+  ACK op 4 L 19 D 13 dropped 0 lb 141
+  ACK op 3 L 27 D 8 dropped 0 lb 153
+
+Here L is the answer cycle and D the cycle in which the toggle left. The
+earlier formula, the derived bound and the longest answer simulated are
+given in the table below.
+
+=====  ==========  =============  =======  ==========  ======
+Slots  Clock       Earlier        Derived  Simulated   Runs
+                   formula                 longest
+=====  ==========  =============  =======  ==========  ======
+12     117.5 MHz   24             15       15          460
+16     117.5 MHz   26             18       18          460
+20     117.5 MHz   29             27       27          580
+12     135 MHz     22             14       14          460
+16     135 MHz     24             16       16          460
+20     135 MHz     27             20       20          460
+=====  ==========  =============  =======  ==========  ======
+
+Another 600 runs with four engines at periods of 8.480 to 8.535 ns gave
+26 and 27. The harness took the code memories' wait of at most 8 cycles as
+given and did not simulate the engines, and the project's bench was not
+changed or run for this.
